@@ -1,0 +1,604 @@
+Axinite-ME specification
+========================
+
+Axinite-ME is the affine merge-with-offset search unit of a 4K120 encoder. For
+each 16x16 luma CU it takes up to two affine candidates, applies 8 directions
+and 4 distances to their control points, derives the 4x4 subblock motion field
+of each of the 64 hypotheses, interpolates each subblock from a 48x48
+reference window with a 6-tap separable filter, scores it by 4x4 Hadamard SATD
+against the original block, adds lambda times the rate and returns the best
+hypothesis. It is built in the ASAP7 kit at 1,188 MHz (841.75 ps).
+
+What is seen at the ports, including all arithmetic, is given in the
+*Axinite-ME interface*. This document describes how the unit is built: its
+levels, units, internal interfaces, clocks and resets, scan, memories,
+floorplan, power and timing budgets.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level
+     - ``axinite_top``
+   * - Lane partition
+     - ``axinite_lane``, instances ``u_lane0`` to ``u_lane3``
+   * - Clocks
+     - ``core_clk`` (841.75 ps), ``ref_clk`` (1,250 ps, asynchronous)
+   * - Resets
+     - ``core_rst_n``, ``ref_rst_n``, active low
+   * - Modes
+     - ``func``; ``shift`` (scan shift, every clock at 10 ns)
+   * - Sizing parameter
+     - ``HFILT_WIDTH`` = 4, horizontal filter outputs a cycle
+
+The four lanes are one hardened partition, placed four times. The top holds
+the front end, the spine and the four lane instances.
+
+Data flow
+---------
+
+The candidate intake parses packets and stores each candidate in the candidate
+model memory with the index of its configuration version. The reference words
+cross from ``ref_clk`` to ``core_clk`` through an eight-entry asynchronous
+FIFO, and the window loader broadcasts each word to the idle window buffer of
+all four lanes. The original buffer stores the original rows of four CUs.
+
+When a CU starts (see *Axinite-ME interface*, CU start), the hypothesis
+sequencer walks its hypotheses in index order, four a round, one to each lane.
+The motion field unit derives each subblock's patch origin and phase, and the
+issue unit sends one subblock a step of 9 cycles to all lanes in lockstep,
+together with the 4x4 original block, which it reads from the original
+buffer. Each lane reads the 9 rows of the patch, filters them, computes the
+SATD against the original block and accumulates it over the 16 subblocks. The
+cost select unit adds lambda times the rate, keeps the best hypothesis and
+drives one best-cost register beside each lane, which the lanes use for early
+termination. The result output unit returns one result a CU through a
+two-entry buffer.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A subblock reads 9 window rows, one a cycle, and the horizontal filter makes
+HFILT_WIDTH = 4 of the 36 values of a 9x4 block a cycle, so a subblock takes
+ceil(36 / 4) = 9 cycles. A round takes 16 x 9 = 144 cycles and a CU with two
+candidates 16 rounds, 2,304 cycles. Rounds of consecutive CUs follow back to
+back, so the interval between results in steady state is 2,304 cycles, with 96
+to spare against the 2,400 required. The spare covers nothing else, because
+each CU's window is loaded into the idle buffer during the previous CU.
+
+A width of 3 gives 12 cycles a subblock and 3,072 a CU, which misses the
+budget. Widths of 5 and 6 need more than one window row a cycle, while the two
+column banks deliver exactly one. The RTL therefore elaborates only
+HFILT_WIDTH = 4 and stops with an elaboration error otherwise.
+
+Cost return budget
+~~~~~~~~~~~~~~~~~~
+
+The issue unit's output register holds a subblock vector at edge I. One spine
+stage (I + 1) and the lane's input register (I + 2) bring it into the lane.
+The lane returns the hypothesis's cost at its output register 22 cycles after
+its input register took the last subblock (I + 24). One spine stage (I + 25)
+and the cost select input register (I + 26) bring it back. The cost return is
+26 cycles against the required 30. Cost select then compares (I + 27) and
+closes the CU (I + 28), and the result output registers the result (I + 29)
+and drives it (I + 30), which is the 30-cycle result latency of the interface.
+
+Start latency
+~~~~~~~~~~~~~
+
+From the edge that accepts a CU's last input beat, the CU's first subblock is
+issued after exactly 24 cycles when the unit is idle. The time is spent
+writing the beat, deciding the start, reading both candidates from the model
+memory, checking the validity of the first round's hypotheses and filling the
+spine. The sequencer waits out any cycles that are not needed.
+
+Lane partition
+--------------
+
+The lane is hardened once and placed four times. Every lane port is
+registered inside the lane, except ``best_cost``, which feeds the early
+termination compare directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Port
+     - Dir
+     - Function
+   * - ``core_clk``
+     - in
+     - Clock
+   * - ``core_rst_n``
+     - in
+     - Reset from the top's synchronizer, active low; resynchronized in the lane
+   * - ``fill_valid``
+     - in
+     - Window word write
+   * - ``fill_buffer``
+     - in
+     - Window buffer written, 0 or 1
+   * - ``fill_word[7:0]``
+     - in
+     - Word index in the window, 0 to 191
+   * - ``fill_data[119:0]``
+     - in
+     - 12 samples, sample k in bits 10k+9:10k
+   * - ``subblock_valid``
+     - in
+     - Subblock issue, at most once in 9 cycles
+   * - ``subblock_first``
+     - in
+     - First subblock of a hypothesis
+   * - ``subblock_last``
+     - in
+     - Last subblock of a hypothesis
+   * - ``subblock_buffer``
+     - in
+     - Window buffer read
+   * - ``subblock_x[5:0]``
+     - in
+     - Patch origin px, 0 to 39
+   * - ``subblock_y[5:0]``
+     - in
+     - Patch origin py, 0 to 39
+   * - ``subblock_phase_x[3:0]``
+     - in
+     - Phase fx
+   * - ``subblock_phase_y[3:0]``
+     - in
+     - Phase fy
+   * - ``subblock_id[7:0]``
+     - in
+     - Hypothesis label, returned with the cost
+   * - ``original_block[159:0]``
+     - in
+     - 4x4 original block, sample (r, c) in bits 10(4r+c)+9:10(4r+c)
+   * - ``best_cost[23:0]``
+     - in
+     - Best cost of the CU so far, from this lane's copy in the spine
+   * - ``cost_valid``
+     - out
+     - Cost of one hypothesis, one cycle
+   * - ``cost_abort``
+     - out
+     - The hypothesis was terminated early; ``cost_satd`` is then a partial sum
+   * - ``cost_satd[23:0]``
+     - out
+     - SATD of the hypothesis
+   * - ``cost_id[7:0]``
+     - out
+     - ``subblock_id`` of the hypothesis
+   * - ``scan_en``, ``test_mode``
+     - in
+     - Test controls
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - Scan chains
+
+Lane protocol
+~~~~~~~~~~~~~
+
+The fields of a subblock are valid with ``subblock_valid``. A hypothesis is
+16 subblocks, the first with ``subblock_first`` and the last with
+``subblock_last``, each 9 cycles after the one before. The next hypothesis
+can follow at once, 9 cycles after the last subblock. ``original_block`` is
+valid with ``subblock_valid``.
+
+A fill writes word ``fill_word`` of buffer ``fill_buffer``. The top never
+writes the buffer that the lane is reading; if it did, the written word would
+be stored and the read data would be undefined.
+
+``cost_valid`` rises exactly 22 cycles after the lane's input register took
+the hypothesis's last subblock, once for each hypothesis, with the
+hypothesis's ``subblock_id`` on ``cost_id``. A lane that receives no
+subblocks returns nothing. The latency is ``LANE_LATENCY`` in the package
+``axinite_pkg``, which the top uses too.
+
+Window store
+~~~~~~~~~~~~
+
+Each lane has four ``fakeram_256x128`` memories behind ``window_ram``
+wrappers: buffer 0 bank 0, buffer 0 bank 1, buffer 1 bank 0, buffer 1 bank 1.
+Bank 0 holds the even words of each row (words 0 and 2) and bank 1 the odd
+ones (1 and 3), at address 2 y + (w >> 1) for word w of row y, so 96 of the
+256 words are used. A 9-sample span starting at px lies in word px / 12 and,
+when px mod 12 exceeds 3, the next word, so it always lies in one even and one
+odd word and one row is read a cycle from the two banks of a buffer.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The stages of a subblock, counted from the edge at which the input register
+takes it (edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - Stage
+   * - 1 to 9
+     - Row addresses of rows 0 to 8 at both banks of the buffer
+   * - 2 to 10
+     - Sample aligner: the two words of a row are joined and shifted to the
+       9 samples at px, in the same cycle as the read
+   * - 3 to 13
+     - Horizontal filter, 4 outputs a cycle, phase fx
+   * - 9 to 16
+     - Vertical filter over a line buffer of 6 rows of 4 columns, phase fy,
+       rounding and clipping
+   * - 13 to 19
+     - Difference, 4x4 Hadamard, absolute sum, rounding
+   * - 20 to 22
+     - Accumulation over the hypothesis, abort compare, output register
+
+The window read and the aligner share one cycle: 240 ps of memory
+clock-to-output (218 ps plus the 10% derate for a typical-only model), about
+120 ps of aligner and buffer select, 80 ps of wire, 30 ps of setup and 25 ps
+of uncertainty leave about 340 ps of the 841.75 ps period.
+
+Early termination
+~~~~~~~~~~~~~~~~~
+
+The accumulator compares its partial SATD with ``best_cost`` after each
+subblock and sets the hypothesis's abort bit when the partial SATD is not less
+than the best cost. Because SATD only grows and the rate term is not negative,
+an aborted hypothesis could not have won. Two hypotheses are in a lane's
+pipeline at once (the last subblocks of one and the first rows of the next),
+so the abort bit travels with its hypothesis: each stage is clock-gated by the
+bit of the hypothesis that it holds, and the read stage starts each
+hypothesis with the bit clear. The aborted hypothesis still returns its
+``cost_valid`` at the fixed latency, with ``cost_abort`` set.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit (module)
+     - Function
+   * - candidate intake (``candidate_intake``)
+     - Parses packets, keeps four configuration versions, writes candidates to
+       the candidate model memory with their version index, and queues CUs.
+   * - reference FIFO (``reference_fifo``)
+     - Eight entries of 128 bits from ``ref_clk`` to ``core_clk``, Gray
+       pointers through two-stage synchronizers, and the clear handshake
+       described under Resets.
+   * - window loader (``window_loader``)
+     - Counts the 192 words of a window, broadcasts each to the idle buffer of
+       every lane, and records each complete window's tag.
+   * - original buffer (``original_buffer``)
+     - Writes original rows into the original memory (four CUs of 16 rows)
+       and reads the rows of each subblock's 4x4 block for the issue unit.
+   * - CU scheduler (``cu_scheduler``)
+     - Applies the start rule of the interface, reserves result entries and
+       matches windows to CUs by tag.
+   * - hypothesis sequencer (``hypothesis_sequencer``)
+     - Orders hypotheses by candidate, direction and distance and adds the
+       offset to the control points.
+   * - motion field (``motion_field``)
+     - Derives each subblock's vector, patch origin and phase, and each
+       hypothesis's validity.
+   * - issue (``subblock_issue``)
+     - Sends one subblock a step to all lanes in lockstep, with the original
+       block.
+   * - cost select (``cost_select``)
+     - Adds lambda times rate to each returned SATD, keeps the least cost and
+       drives the best-cost copies.
+   * - result output (``result_output``)
+     - The two-entry result buffer and the result port.
+   * - spine stage (``spine_stage``)
+     - One register stage of the buses to and from a lane pair.
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``window_ram``, ``model_ram``, ``clock_gate``, ``sync_cell`` and
+``reset_sync``.
+
+Configuration versions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The intake holds four configuration versions in a ring. A configuration packet
+writes the next slot and makes it current. A candidate 0 takes the current
+slot's index, which the whole CU then uses. A slot may be overwritten only
+when no CU whose result has not transferred uses it; otherwise the packet
+waits. The hypothesis sequencer uses the CU's distances and enables, and cost
+select uses its lambda, so costs of a CU that finish while the next CU runs are
+priced correctly.
+
+Validity
+~~~~~~~~
+
+A subblock's patch origin is monotonic in its vector, so a hypothesis's
+validity follows from the least and greatest value over the 16 subblocks of
+64 i + vx and 64 j + vy, which are taken once for each candidate. Adding the
+offset to those four extremes and applying the range check of the interface
+gives the validity of all 32 hypotheses of the candidate.
+
+Best cost
+~~~~~~~~~
+
+The best-cost register is replicated: one copy stands in the spine beside each
+lane's ``best_cost`` pins, every copy loads the same next value on the same
+edge, and synthesis keeps the copies. Cost select registers the
+lambda-adjusted costs before its compare, so the update path is one compare
+and select plus up to 300 um of wire to the farthest copy. The path from each
+copy to its lane's abort flop is short and one cycle.
+
+The copies are forced to all ones on the edge that issues the first subblock
+of a CU. The costs of the previous CU's last round are compared in a separate
+register, which closes that CU.
+
+Clocks
+------
+
+``core_clk`` runs both levels. ``ref_clk`` exists only at the top and clocks
+the write side of the reference FIFO and the reference port logic. Every path
+between the two clocks, the FIFO storage as well as the Gray pointers, gets
+``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period and
+``set_false_path -hold``, and no clock groups. The storage words are a
+qualified crossing, enabled by the synchronized write pointer.
+
+Resets
+------
+
+Each reset enters its own domain through a ``reset_sync`` (asserted at once,
+released after two edges). Every ready and valid output of the domain is
+gated directly by the synchronizer's output, so it falls in the cycle that the
+reset asserts. Registers behind it use synchronous reset, because ASAP7 scan
+flops have no asynchronous reset.
+
+A reset enters the other clock domain through a ``sync_cell``, so that it
+both asserts and releases on that domain's edges and never disturbs live
+logic between edges:
+
+* ``ref_rst_n`` in the ``core_clk`` domain resets the FIFO's read side and the
+  window loader's partial window, and starts the clear handshake.
+* ``core_rst_n`` in the ``ref_clk`` domain closes ``reference_ready`` at a
+  ``ref_clk`` edge.
+
+The FIFO is emptied by a handshake that the read side leads, so that neither
+pointer jumps while the other side reads it:
+
+1. Either reset puts the read side into the clear state: it stops reading and
+   holds its read pointer and write-pointer synchronizer at zero, and drives
+   the clear request.
+2. The write side takes the request through a ``sync_cell``, holds
+   ``reference_ready`` low, sets its write pointer and read-pointer
+   synchronizer to zero and returns an acknowledge.
+3. Once the acknowledge arrives and neither reset is asserted, the read side
+   drops the request and waits until the acknowledge falls, then reads again.
+
+The write pointer is reset only by this handshake and not by ``ref_rst_n``
+directly, so it never changes while the read side is live.
+
+The lane resynchronizes the top's core reset with its own ``reset_sync``.
+
+Scan
+----
+
+Full scan with clock gating. Flops are swapped for scan flops after the
+floorplan and stitched by placement. Chains never mix clock domains, and no
+chain ends on a synchronizer's first stage. ``test_mode`` holds every clock
+gate open and takes the reset synchronizers out of the shift path. The lane
+has 4 chains; the top has 3 in ``core_clk`` and 1 in ``ref_clk``, and brings
+the lanes' 16 out to its ports: ``scan_in[4n+3:4n]`` and
+``scan_out[4n+3:4n]`` for lane n, bits 18:16 for the top's ``core_clk``
+chains and bit 19 for its ``ref_clk`` chain.
+
+The sign-off shift mode holds ``scan_en`` = 1 and ``test_mode`` = 1 by case
+analysis. The flow's constraints leave both free, so that shift paths through
+clock gates still get hold repair.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - Macro
+     - Use
+   * - window
+     - 4 a lane, 16
+     - ``fakeram_256x128`` (16.72 x 84 um)
+     - two buffers of two column banks
+   * - original rows
+     - 1
+     - ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 64 rows of 160 bits, four CUs
+   * - candidate models
+     - 1
+     - ``fakeram7_64x256``
+     - 64 candidate entries, 32 CUs
+
+Both macros have typical-corner Liberty only, so their timing carries the 10%
+derate and every figure that rests on them is an estimate. The kit's
+``fakeram7_64x256`` has no behavioural model, so the project supplies one for
+simulation. A memory read returns data after the next edge, and the read data
+are undefined when the enable was low.
+
+Front end and engine
+--------------------
+
+The top's units form two groups. The front end (candidate intake, reference
+FIFO, window loader, original buffer, CU scheduler, result output) owns the
+ports and the memories. The engine (``search_engine``, which holds the
+hypothesis sequencer, motion field, issue and cost select) runs the rounds.
+They meet at three internal interfaces.
+
+CU start, from the scheduler to the engine, with ``start_valid`` and
+``start_ready``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Signal
+     - Meaning
+   * - ``start_tag[7:0]``
+     - CU tag
+   * - ``start_two``
+     - the CU has two candidates
+   * - ``start_no_window``
+     - the CU starts without a window
+   * - ``start_buffer``
+     - window buffer that holds the CU's window
+   * - ``start_original_slot[1:0]``
+     - slot of the CU's rows in the original memory
+   * - ``start_lambda[11:0]``, ``start_direction_enable[7:0]``, ``start_distance_enable[3:0]``, ``start_distance[39:0]``
+     - the CU's configuration; distance k in bits 10k+9:10k
+   * - ``start_window_dx[7:0]``, ``start_window_dy[7:0]``
+     - the CU's window displacement
+   * - ``start_model[1:0]``
+     - bit c is the model of candidate c
+   * - ``start_mv[191:0]``
+     - control point m of candidate c in bits 96c+16m+15:96c+16m, in the
+       order mv0x, mv0y, mv1x, mv1y, mv2x, mv2y
+
+The engine accepts a start while it runs the previous CU, so that rounds
+follow back to back. When the last input beat of a CU is accepted at edge E
+and the engine is idle, the start transfers at edge E + 8. When a start
+transfers at edge S and the engine is idle, the issue register holds the CU's
+first subblock at edge S + 16. Either side waits out cycles it does not need,
+so the sum is exactly the 24 cycles of the interface.
+
+Original read, from the engine to the original buffer: ``original_read``,
+``original_read_slot[1:0]`` and ``original_read_row[3:0]`` at one edge return
+the 16-sample row on ``original_read_data[159:0]`` after the next edge. A read
+has priority over a write of the original stream, which waits a cycle.
+
+CU done, from the engine to the front end: a one-cycle ``done_valid`` with
+``done_result[63:0]`` in the format of the result port, ``done_buffer`` and
+``done_original_slot[1:0]``. The scheduler then frees the window buffer and the
+original slot, and the result output stores the result in the entry reserved
+at start. A no-window CU runs one round with every lane idle, and CUs finish
+in start order.
+
+Lane buses of the engine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane runs its own hypothesis, so the patch origin and phase are separate
+for each lane, while the subblock position, and with it the original block,
+is common. Lane n takes slice n of each bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Engine port
+     - Lane port
+   * - ``subblock_valid[3:0]``
+     - ``subblock_valid`` (0 for a lane whose hypothesis is skipped)
+   * - ``subblock_first``, ``subblock_last``, ``subblock_buffer``
+     - the same, common to all lanes
+   * - ``subblock_x[23:0]``, ``subblock_y[23:0]``
+     - ``subblock_x[5:0]``, ``subblock_y[5:0]``
+   * - ``subblock_phase_x[15:0]``, ``subblock_phase_y[15:0]``
+     - ``subblock_phase_x[3:0]``, ``subblock_phase_y[3:0]``
+   * - ``subblock_id[31:0]``
+     - ``subblock_id[7:0]``
+   * - ``original_block[159:0]``
+     - ``original_block[159:0]``, common
+   * - ``best_cost[95:0]``
+     - ``best_cost[23:0]``, from the lane's own copy
+   * - ``cost_valid[3:0]``, ``cost_abort[3:0]``, ``cost_satd[95:0]``, ``cost_id[31:0]``
+     - ``cost_valid``, ``cost_abort``, ``cost_satd[23:0]``, ``cost_id[7:0]``
+
+Floorplan
+---------
+
+Aspect ratios are long side to short side.
+
+Lane
+~~~~
+
+The lane is about 195 x 97.5 um. Utilization is the area of the cells (taps
+included, fill excluded) and macros over the core of the routed lane, and the
+target is 52%: about 3,700 um2 of cells after scan, grown about 15% by the
+clock tree and repair, plus 5,618 um2 of SRAM, gives about 19,000 um2 of core.
+The outline is confirmed from the first full pass.
+
+Every port is on the south edge (a long edge), on M5, mostly in its middle
+half, facing the top's spine. The SRAMs stand upright (84 um of the 97.5) as
+two facing pairs: buffer 0's bank 0 (MY) and bank 1 (R0) at the west end with
+their pins into a shared channel, and buffer 1's pair alike at the east end.
+Each channel holds its buffer's aligner, so that the two words of a read meet
+there. The filters, the SATD and the accumulator sit between the pairs. The
+port registers, the abort compare and its flop sit in the south third, next to
+the ``best_cost`` pins.
+
+The south third of the lane carries no M6 wires or straps. That band is a
+third of the lane's M6 tracks and is reserved for the top's wires that cross
+the lane. Signals route on M2 to M6, and the supply pins are on M6 outside the
+band.
+
+Top
+~~~
+
+The top is about 462 x 217 um. A front end about 60 um wide along the west
+edge holds the candidate intake and the candidate model memory (MY, pins east)
+in the middle, the reference FIFO under the ``reference_`` pins at the
+north-west, the original memory (MY) over the ``original_`` pins at the
+south-west, and cost select and result output beside the spine's entrance. A
+horizontal spine about 22 um tall runs east from the front end at mid-height
+and holds one pipeline stage at each lane pair and a ``best_cost`` copy
+beside each lane. ``u_lane0`` and ``u_lane1`` (R0) stand north of the spine
+with their port edges on it, and ``u_lane2`` and ``u_lane3`` (MX) south of
+it. The plain channel between the two lanes of a row is 12 um wide and holds
+no cells. The fill and original-block buses run east over the reserved M6
+band of every lane. The top routes signals to M7 and uses M8 and M9 for its
+power mesh, with M7 vias down to the lanes' M6 supply pins.
+
+``reference_*`` and ``ref_clk`` are on the north edge above the front end;
+``candidate_*``, ``result_*``, ``core_clk``, the resets and the test ports on
+the west edge; ``original_*`` on the south edge below the front end.
+
+Power
+-----
+
+The static IR drop limit of 3% a rail is shared between the levels: 2.0% in
+the lane, fed at its M6 pins, and 1.0% at the top, fed at its M9 straps. SRAM
+power in the analysis is 5 mW for each ``fakeram_256x128`` and 6 mW for each
+``fakeram7_64x256``. In the lane's south band, which has no M6, an SRAM's 1.8
+to 2.7 mA a rail rises on M5 alone, and stock 0.12 um M5 straps would drop 3
+to 8% there. The lane's M5 straps over the SRAM columns and the band are
+therefore widened to about 0.7 um at a 5.4 um pitch.
+
+Timing closure
+--------------
+
+Every run uses 841.75 ps from the first synthesis, at SS (0.63 V, 100 C) with
+5% OCV, 25 ps setup and 5 ps hold uncertainty; hold is also checked at FF.
+Maximum transition is 160 ps on data nets and 80 ps on clock nets. LVT is the
+main flavour, and SLVT may take at most 32% of the cells. The top balances its
+tree to the lanes' insertion delay from their timing views, and flat timing
+across both levels is run by the project's own script.
+
+The known long paths are the window read with the aligner, the best-cost
+broadcast to each lane's abort flop, and the 128-bit fill fan-out to 16
+SRAMs. Each has its place in the floorplan above, and the copy of the best
+cost beside each lane keeps the broadcast inside one cycle.
+
+Every SRAM input needs 50 ps of hold at every corner, which at FF takes 3 to 5
+buffers an input. Each SRAM's clock pin is therefore tapped about 60 ps
+earlier on the tree than the registers that write it: the write paths have
+hundreds of picoseconds of setup slack, and the read path gains the same
+time. Hold buffers in the base may take at most 5% of each level's cell area,
+which leaves room for the ECO.
+
+ECO
+---
+
+After the base is signed off, a hold and transition ECO raises hold
+uncertainty to 10 ps and cuts the data-net transition limit to 120 ps, on the
+routed lane and top databases, with the clock tree, SRAMs and pins frozen.
+The ECO adds or moves at most 3% of each level's instances, keeps setup at
+zero WNS in every mode, keeps the SLVT cap and hold buffers under 8% of each
+level's cell area, and is proved equivalent to the frozen RTL.
