@@ -373,6 +373,9 @@ pointer jumps while the other side reads it:
    synchronizer to zero and returns an acknowledge.
 3. Once the acknowledge arrives and neither reset is asserted, the read side
    drops the request and waits until the acknowledge falls, then reads again.
+   A reset that arrives while the read side waits for the acknowledge to fall
+   is held until it has fallen, and the request is then raised again, so
+   that an old acknowledge is never taken for a new clear.
 
 The write pointer is reset only by this handshake and not by ``ref_rst_n``
 directly, so it never changes while the read side is live.
@@ -470,9 +473,11 @@ first subblock at edge S + 16. Either side waits out cycles it does not need,
 so the sum is exactly the 24 cycles of the interface.
 
 Original read, from the engine to the original buffer: ``original_read``,
-``original_read_slot[1:0]`` and ``original_read_row[3:0]`` at one edge return
-the 16-sample row on ``original_read_data[159:0]`` after the next edge. A read
-has priority over a write of the original stream, which waits a cycle.
+``original_read_slot[1:0]`` and ``original_read_row[3:0]`` come from engine
+registers loaded at edge X. The memory samples them at edge X + 1, and the
+16-sample row is on ``original_read_data[159:0]`` only between edges X + 1
+and X + 2. A read has priority over a write of the original stream, which
+waits a cycle.
 
 CU done, from the engine to the front end: a one-cycle ``done_valid`` with
 ``done_result[63:0]`` in the format of the result port, ``done_buffer`` and
