@@ -1,0 +1,48 @@
+# Lane floorplan settings
+
+# Outline, set from the first full pass. That pass placed 3,016 um2 of cells
+# with taps in a 195 x 97.7 um lane. With 15% more for the tree and repair
+# and 5,618 um2 of memories, 52% needs a core of 17,470 um2. The die is
+# 187.92 x 93.96 um (2.0:1), and the core keeps 0.54 um on every side, so it
+# is 3,460 sites by 344 rows (17,354 um2).
+export DIE_AREA = 0 0 187.92 93.96
+export CORE_AREA = 0.54 0.54 187.38 93.42
+
+# Utilization of the routed lane, cells with taps and memories over the
+# core. The tree and repair are to add about 15% to the placed cell area.
+export LANE_UTILIZATION = 52
+export LANE_UTILIZATION_TOLERANCE = 3
+export LANE_LATER_GROWTH = 1.15
+
+# Window memories, upright at both ends. Each pair faces a channel for its
+# pins, its buffer's read logic and hold buffers. At 18.36 um the rows in it
+# stay over 14 um wide beside the 2 um row halo, so they get taps.
+export LANE_MACRO_CHANNEL = 18.36
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Room kept free of logic beside the memory pins for hold buffers
+export LANE_HOLD_ROOM = 3.0
+
+# Reserved band, the south third of the lane, with no M6
+export LANE_BAND_HEIGHT = 31.32
+
+# Power grid. M5 straps are widened to 0.696 um (a width of the layer's
+# table) at a 5.4 um pitch, and M6 straps stand only north of the band.
+export LANE_M5_STRAP_WIDTH = 0.696
+export LANE_STRAP_PITCH = 5.4
+
+# Pins on M5, in the middle half of the south edge
+export LANE_PIN_LAYER = M5
+export LANE_PIN_SPAN = 0.25 0.75
+
+# Take out synthesis buffers rather than repair timing before placement.
+# A repair on an unplaced netlist swapped 3,400 cells to SLVT (42% of the
+# cells, against the specification's 32%) to mend 18 ps that has no wires.
+export REMOVE_ABC_BUFFERS = 1
+
+# Steps
+export POST_FLOORPLAN_TCL = $(LANE_SETTINGS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_SETTINGS)/macro_place.tcl
+export PDN_TCL = $(LANE_SETTINGS)/pdn.tcl
+export POST_PDN_TCL = $(LANE_SETTINGS)/pins.tcl

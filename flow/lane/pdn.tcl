@@ -1,0 +1,47 @@
+# Lane power grid
+
+# Connect the supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set pitch $::env(LANE_STRAP_PITCH)
+set band $::env(LANE_BAND_HEIGHT)
+
+# Rails on M1 and M2
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Widened M5 straps, VDD and VSS half a pitch apart. They carry the supply
+# of the band and of the memory columns, where no M6 strap stands.
+set m5_width $::env(LANE_M5_STRAP_WIDTH)
+set m5_spacing [expr {$pitch / 2.0 - $m5_width}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $pitch -offset 1.0
+
+# M6 straps north of the band only; the band's M6 tracks belong to the top
+set m6_width 0.288
+set m6_offset [expr {$band + 1.0 - $core_bottom}]
+set m6_count [expr {int(($core_height - $m6_offset - 2 * $m6_width - 0.096) / $pitch) + 1}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $pitch \
+  -offset $m6_offset -number_of_straps $m6_count
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Memories join the M5 straps from their M4 rails
+define_pdn_grid -name memory -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid memory -layers {M4 M5}
+
+# Keep the band free of M6 signal wires
+set die [$block getDieArea]
+set m6 [[ord::get_db_tech] findLayer M6]
+odb::dbObstruction_create $block $m6 [$die xMin] [$die yMin] [$die xMax] [expr {round($band * $dbu)}]

@@ -1,0 +1,4 @@
+# Write a database as DEF
+
+read_db $::env(DATABASE)
+write_def $::env(DEF)
