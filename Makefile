@@ -142,3 +142,35 @@ top:
 .PHONY: clean-lane
 clean-lane:
 	rm -rf $(LANE)
+
+# ---------------------------------------------------------------------------
+# Lane checks in CI
+# ---------------------------------------------------------------------------
+
+include tools/equivalence.mk
+
+.PHONY: lane-check-placed lane-equivalence lane-early
+
+# Constraints, endpoints, macros and supply pins of the placed lane. It
+# runs whenever placement is asked for, so a fault fails every call.
+LANE_CHECK_DATABASE = $(LANE)/place.odb
+LANE_CHECK_SDC = $(LANE_SDC)
+LANE_CHECK_LOG = $(LANE)/check_placed.log
+
+lane-place: lane-check-placed
+
+lane-check-placed: $(LANE_CHECK_DATABASE)
+	@echo "Checking the placed lane"
+	$(LANE_FLOW) RUN_SCRIPT=$(CURDIR)/$(LANE_SETTINGS)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	  LANE_DATABASE=$(abspath $(LANE_CHECK_DATABASE)) LANE_SDC=$(abspath $(LANE_CHECK_SDC)) run > $(LANE_CHECK_LOG) 2>&1 \
+	  || { grep -h -E '^Fault|ERROR|^Error' $(LANE_CHECK_LOG) >&2; exit 1; }
+
+# Equivalence of the placed lane, with its scan chains stitched, to the
+# RTL. It runs where the build link points, since the checker refuses a
+# path through a link.
+lane-equivalence: $(LANE)/place.odb
+	$(call equivalence_proof,axinite_lane,core_clk,$(LANE)/place.odb,$(realpath build)/lane/equivalence,$(LANE_RTL))
+
+# Early sign-off of the lane's constraints and taps on its placement
+lane-early: $(LANE)/place.odb
+	signoff run signoff/axinite_lane.toml --early $(LANE)/place.def --out $(LANE)/early

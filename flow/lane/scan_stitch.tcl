@@ -185,3 +185,6 @@ dict for {root flops} $domains {
     incr chain
   }
 }
+
+# Connect the supplies of the scan-out buffers, which the grid step never saw
+global_connect

@@ -1,0 +1,48 @@
+include = "signoff/axinite_lane.limits.toml"
+design = "designs/axinite_lane.json"
+
+[files]
+synth = "build/lane/synth.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
+
+# Port budgets of the lane, derived in the lane's constraints from the top's
+# floorplan: best_cost comes straight from a copy register beside the pins,
+# the other inputs from a spine stage up to about 300 um away, and every
+# output is a register inside the lane.
+[[timing.port]]
+name = "best_cost*"
+input_ns = [0.025, 0.14]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.025, 0.32]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lane_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the top's synchronized core reset, synchronized again in the lane"
