@@ -53,9 +53,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset_alone",
+      "+test=reset_sweep",
+      "+test=reset_length",
+      "+test=config",
+      "+test=abort",
+      "+test=starve",
+      "+test=backpressure",
+      "+test=displacement"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

@@ -172,8 +172,9 @@ Candidate packet
 A CU opens with a candidate packet when no CU is open. That packet is the CU's
 candidate 0 and gives the CU's ``count``, ``tag``, ``window_dx`` and
 ``window_dy``. With ``count`` = 1 the next candidate packet, after any
-configuration packets, is the CU's candidate 1; its ``count``, ``tag`` and
-window fields are ignored, so a source must repeat them. The CU then closes.
+configuration packets, is the CU's candidate 1. Only its ``model`` and control
+points are used, and its ``count``, ``tag`` and window fields are ignored. The
+CU then closes.
 With ``count`` = 0 the CU closes at once.
 
 The window displacement places the reference window in the picture. Window
@@ -223,9 +224,13 @@ packet that arrives between the two candidates of a CU applies from the next
 CU. After ``core_rst_n`` the configuration is ``lambda`` = 0, every direction
 and distance enabled, and ``distance`` = {4, 8, 16, 32}.
 
-The unit holds up to four configurations in use at once. A configuration
-packet waits with ``candidate_ready`` low while four are held by CUs whose
-results have not yet transferred.
+The unit holds up to four configurations in use at once. The candidate
+stream has a one-packet input register, and ``candidate_ready`` depends only on
+registers. A configuration packet that finds four configurations held by CUs
+whose results have not yet transferred waits in that register, and
+``candidate_ready`` stays low until one of them is released. The packet may
+therefore be accepted at the port, but it takes effect only in stream order
+and only once a configuration is free.
 
 Reference stream
 ----------------
@@ -268,8 +273,8 @@ A beat is one row of a CU's original block: sample c (c = 0 to 15, left to
 right) in bits 10c+9:10c. A CU has 16 rows, top row first. Rows carry no tag:
 the first 16 rows after reset belong to the first CU opened on the candidate
 stream, the next 16 to the second, and so on. The unit holds the rows of four
-CUs whose results have not transferred, and ``original_ready`` is low while
-that store is full. ``original_ready`` can also be low for single cycles while
+CUs, and a CU's rows are freed when its result enters the result buffer.
+``original_ready`` is low while that store is full. ``original_ready`` can also be low for single cycles while
 the unit reads the store; no row is lost.
 
 Results
@@ -376,7 +381,7 @@ Interpolation
 ~~~~~~~~~~~~~
 
 The filter has 16 phases of 6 taps, f[p][0..5], applied to samples at offsets
--2 to +3. Phases 1 to 8 are:
+-2 to +3. Phases 0 to 8 are:
 
 .. list-table::
    :header-rows: 1
@@ -510,10 +515,10 @@ interval between the results of consecutive two-candidate CUs in steady state is
 
 The cost of each hypothesis reaches the cost select unit 26 cycles after its
 last subblock vector is issued, against the requirement of at most 30. The
-CU's result is valid at ``result_data`` 30 cycles after the issue of the CU's
-last subblock vector when its result entry is the oldest and
-``result_ready`` has been high, and at once after an earlier result transfers
-otherwise.
+first edge at which ``result_valid`` is sampled high for a CU comes 30 cycles
+after the edge that issues the CU's last subblock vector, when no earlier
+result is waiting, and otherwise at the edge after the earlier result
+transfers.
 
 When the unit is idle, a CU whose window is complete issues its first subblock
 vector 24 cycles after the edge that accepts the last of its candidate packets

@@ -59,6 +59,14 @@ drives one best-cost register beside each lane, which the lanes use for early
 termination. The result output unit returns one result a CU through a
 two-entry buffer.
 
+Issue order
+~~~~~~~~~~~
+
+Round r of a CU sends hypothesis 4r + n to lane n, so rounds 0 to 7 hold
+candidate 0 and rounds 8 to 15 candidate 1, and direction d = r mod 8 with
+distance k = n. Within a round, the 16 subblocks are issued in raster order,
+s = 4j + i, one every 9 cycles.
+
 Cycle budget
 ~~~~~~~~~~~~
 

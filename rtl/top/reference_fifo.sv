@@ -190,7 +190,8 @@ module reference_fifo (
 
   // the read pointer stays at zero while the write side may reset its own
   read_pointer_held : assert property (
-    @(posedge core_clk) read_clear |-> read_gray == 4'd0
+    @(posedge core_clk) disable iff (!core_reset_n)
+    read_clear |-> read_gray == 4'd0
   );
 
   // the write side restarts from zero after each handshake
