@@ -123,8 +123,8 @@ lane-check-floorplan: $(LANE)/place.odb
 # Later lane stages (clock tree, routing, GDS and hand-off views) follow
 # here, each restoring its input from build/lane/ and saving its database
 # and DEF there. Until they are written, asking for one fails.
-.PHONY: lane-cts lane-route lane-gds lane-views
-lane-cts lane-route lane-gds lane-views:
+.PHONY: lane-cts lane-route lane-gds
+lane-cts lane-route lane-gds:
 	@echo "$@ is not written yet" >&2
 	@exit 1
 
@@ -132,12 +132,11 @@ lane-cts lane-route lane-gds lane-views:
 # Top level
 # ---------------------------------------------------------------------------
 
-# The top's synthesis, floorplan and later stages follow here, on the same
-# pattern, under build/top/.
+# The top's synthesis, floorplan and placement, with the lane's views
+include flow/top/top.mk
+
 .PHONY: top
-top:
-	@echo "$@ is not written yet" >&2
-	@exit 1
+top: top-place
 
 .PHONY: clean-lane
 clean-lane:
@@ -174,3 +173,27 @@ lane-equivalence: $(LANE)/place.odb
 # Early sign-off of the lane's constraints and taps on its placement
 lane-early: $(LANE)/place.odb
 	signoff run signoff/axinite_lane.toml --early $(LANE)/place.def --out $(LANE)/early
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# Function checks of both levels, the lane's flow through placement with
+# its checks and equivalence proof, and early sign-off of both levels
+.PHONY: ci ci-function ci-lane ci-top
+ci: ci-function ci-lane ci-top
+
+ci-function:
+	@echo "Sign-off function checks of the lane"
+	signoff run signoff/axinite_lane.toml --only lock,design,bench,mutants --out build/ci/axinite_lane
+	@echo "Sign-off function checks of the top"
+	signoff run signoff/axinite_top.toml --only lock,design,bench,mutants --out build/ci/axinite_top
+
+ci-lane: lane-place lane-check-floorplan lane-equivalence lane-early
+
+ci-top: top-place top-early
+
+# Early sign-off of the top's constraints and taps on its placement
+.PHONY: top-early
+top-early: $(TOP)/place.odb
+	signoff run signoff/axinite_top.toml --early $(TOP)/place.def --out $(TOP)/early

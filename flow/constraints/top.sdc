@@ -70,7 +70,7 @@ set_output_delay {*}$ref_budget -min 0 [get_ports reference_ready]
 # Test ports, west edge. They are static in functional use and shift at
 # 10 ns; the candidate stream's 300 ps serves them. Chain 19 is the
 # ref_clk chain.
-set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+set core_test_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
   scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
   scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
@@ -80,6 +80,12 @@ set_input_delay {*}$core_budget -max 300 $core_test_inputs
 set_input_delay {*}$core_budget -min 0 $core_test_inputs
 set_output_delay {*}$core_budget -max 300 $core_test_outputs
 set_output_delay {*}$core_budget -min 0 $core_test_outputs
+
+# Test controls. Both are static: each sign-off mode holds them by case
+# analysis, and the flow leaves them free for hold repair only.
+set_input_delay {*}$core_budget -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_budget -min 0 [get_ports {scan_en test_mode}]
+
 set_input_delay {*}$ref_budget -max 300 [get_ports {scan_in[19]}]
 set_input_delay {*}$ref_budget -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$ref_budget -max 300 [get_ports {scan_out[19]}]

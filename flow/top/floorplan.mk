@@ -1,0 +1,52 @@
+# Top floorplan settings
+
+# Outline. The lanes stand in two rows of two, with a 12 um plain channel
+# between the lanes of a row and the spine between the rows; the front end
+# is a column along the west edge. The outline follows the lane's abstract,
+# so it is worked out from that LEF whenever the flow reads these settings.
+export TOP_FRONT_END_WIDTH = 60
+export TOP_SPINE_HEIGHT = 22
+export TOP_LANE_CHANNEL = 12
+export TOP_CORE_MARGIN = 0.54
+TOP_OUTLINE := $(shell python3 $(TOP_SETTINGS)/outline.py $(TOP_LANE_LEF) \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t \
+  $(TOP_FRONT_END_WIDTH) $(TOP_SPINE_HEIGHT) $(TOP_LANE_CHANNEL) $(TOP_CORE_MARGIN))
+export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
+
+# Rows keep 1.08 um from every macro. The lanes' ports are on their edges,
+# so the spine's rows come close to them.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Memories, upright at the west edge with their pins to the east, and room
+# kept free of logic beside their pins for hold buffers
+export TOP_HOLD_ROOM = 3.0
+
+# Power grid. Rails on M1 and M2, straps on M5 and M6 over the rows, M7
+# straps over everything and down onto the lanes' M6 supply pins, and a
+# mesh of M8 and M9 on top.
+export TOP_M7_STRAP_WIDTH = 0.544
+export TOP_M7_STRAP_PITCH = 10.8
+export TOP_MESH_WIDTH = 1.6
+export TOP_M8_PITCH = 21.6
+export TOP_M9_PITCH = 43.2
+
+# Spine regions: room beside the lane pins on each side, and the density
+# of a region's cells that sets its least width
+export TOP_SPINE_REGION_MARGIN = 2.0
+export TOP_SPINE_REGION_DENSITY = 0.5
+
+# Pins: north and south on M5, west on M4
+export TOP_PIN_LAYER_VERTICAL = M5
+export TOP_PIN_LAYER_HORIZONTAL = M4
+
+# Take out synthesis buffers rather than repair timing before placement,
+# as on the lane
+export REMOVE_ABC_BUFFERS = 1
+
+# Steps
+export POST_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/lane/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SETTINGS)/macro_place.tcl
+export PDN_TCL = $(TOP_SETTINGS)/pdn.tcl
+export POST_PDN_TCL = $(TOP_SETTINGS)/floorplan_finish.tcl
