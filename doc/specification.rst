@@ -244,6 +244,12 @@ takes it (edge 0):
    * - 20 to 22
      - Accumulation over the hypothesis, abort compare, output register
 
+Each filter reduces its six products to a sum word and a carry word in one
+stage and adds them in the next. The negative taps multiply the complemented
+sample, so every product is positive, and a constant correction restores the
+sum. The vertical filter's correction relies on the taps of every phase
+adding to 64, which the phase table of the interface keeps.
+
 The window read and the aligner share one cycle: 240 ps of memory
 clock-to-output (218 ps plus the 10% derate for a typical-only model), about
 120 ps of aligner and buffer select, 80 ps of wire, 30 ps of setup and 25 ps

@@ -78,7 +78,6 @@ module axinite_lane
   logic               row_transform_load;
   logic [1:0]         prediction_index;
   logic               column_transform_load;
-  logic [1:0]         row_transform_index;
   logic               magnitude_load;
   logic               subblock_cost_load;
   logic               subblock_cost_valid;
@@ -121,7 +120,6 @@ module axinite_lane
     .row_transform_load    (row_transform_load),
     .prediction_index      (prediction_index),
     .column_transform_load (column_transform_load),
-    .row_transform_index   (row_transform_index),
     .magnitude_load        (magnitude_load),
     .subblock_cost_load    (subblock_cost_load),
     .subblock_cost_valid   (subblock_cost_valid),
@@ -196,7 +194,7 @@ module axinite_lane
   );
 
   // SATD
-  logic [17:0] subblock_cost;
+  logic [16:0] subblock_cost;
 
   satd_unit u_satd (
     .clk                   (core_clk),
@@ -207,7 +205,6 @@ module axinite_lane
     .prediction_row        (prediction_row),
     .prediction_index      (prediction_index),
     .row_transform_load    (row_transform_load),
-    .row_transform_index   (row_transform_index),
     .column_transform_load (column_transform_load),
     .magnitude_load        (magnitude_load),
     .subblock_cost_load    (subblock_cost_load),

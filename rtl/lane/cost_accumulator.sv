@@ -8,7 +8,7 @@ module cost_accumulator
   input  logic                 test_mode,
 
   // subblock SATD with its token
-  input  logic [17:0]          subblock_cost,
+  input  logic [16:0]          subblock_cost,
   input  logic                 subblock_cost_valid,
   input  logic                 subblock_cost_parity,
   input  logic                 subblock_cost_first,

@@ -27,31 +27,53 @@ module horizontal_filter
   end
 
   localparam int PATCH_SAMPLES = 9;
+  localparam int SUM_BITS = 18;
+  localparam int TERMS = 27;
 
-  // Sample times a tap magnitude, by shift and add
-  function automatic logic signed [17:0] scale(input logic [SAMPLE_BITS-1:0] sample, input logic [6:0] magnitude);
-    logic signed [17:0] product;
-    product = '0;
-    for (int position = 0; position < 7; position++)
-      if (magnitude[position])
-        product = product + (18'(sample) << position);
-    return product;
+  // Sample shifted by a tap bit, or zero
+  function automatic logic [SUM_BITS-1:0] partial(input logic [SAMPLE_BITS-1:0] sample, input logic enable,
+                                                  input int position);
+    return enable ? SUM_BITS'(sample) << position : '0;
   endfunction
 
-  // Taps register
+  // Carry-save reduction of the terms to a sum and a carry word, three
+  // words at a time
+  function automatic logic [1:0][SUM_BITS-1:0] reduce(input logic [TERMS-1:0][SUM_BITS-1:0] terms);
+    logic [TERMS-1:0][SUM_BITS-1:0] words;
+    logic [SUM_BITS-1:0]            first;
+    logic [SUM_BITS-1:0]            second;
+    logic [SUM_BITS-1:0]            third;
+    int                             count;
+    int                             next;
+    words = terms;
+    count = TERMS;
+    while (count > 2) begin
+      next = 0;
+      for (int group = 0; group + 2 < count; group += 3) begin
+        first = words[group];
+        second = words[group + 1];
+        third = words[group + 2];
+        words[next] = first ^ second ^ third;
+        words[next + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+        next += 2;
+      end
+      for (int rest = count - count % 3; rest < count; rest++) begin
+        words[next] = words[rest];
+        next++;
+      end
+      count = next;
+    end
+    return words[1:0];
+  endfunction
+
+  // Taps of the phase
   logic [1:0] tap0_next;
   logic [3:0] tap1_next;
   logic [6:0] tap2_next;
-  logic [6:0] tap3_next;
+  logic [5:0] tap3_next;
   logic [3:0] tap4_next;
   logic [1:0] tap5_next;
-  logic [1:0] tap0;
-  logic [3:0] tap1;
-  logic [6:0] tap2;
-  logic [6:0] tap3;
-  logic [3:0] tap4;
-  logic [1:0] tap5;
-  logic       taps_clock;
+  logic [4:0] negative_sum_next;
 
   filter_taps u_taps (
     .phase (phase_x),
@@ -63,6 +85,18 @@ module horizontal_filter
     .tap5  (tap5_next)
   );
 
+  assign negative_sum_next = 5'(tap1_next) + 5'(tap4_next);
+
+  // Taps registers, one copy for each column to keep the fan-out short
+  logic [1:0] tap0 [WIDTH];
+  logic [3:0] tap1 [WIDTH];
+  logic [6:0] tap2 [WIDTH];
+  logic [5:0] tap3 [WIDTH];
+  logic [3:0] tap4 [WIDTH];
+  logic [1:0] tap5 [WIDTH];
+  logic [4:0] negative_sum;
+  logic       taps_clock;
+
   clock_gate u_taps_gate (
     .clk         (clk),
     .enable      (taps_load),
@@ -71,32 +105,55 @@ module horizontal_filter
   );
 
   always_ff @(posedge taps_clock) begin
-    tap0 <= tap0_next;
-    tap1 <= tap1_next;
-    tap2 <= tap2_next;
-    tap3 <= tap3_next;
-    tap4 <= tap4_next;
-    tap5 <= tap5_next;
+    for (int column = 0; column < WIDTH; column++) begin
+      tap0[column] <= tap0_next;
+      tap1[column] <= tap1_next;
+      tap2[column] <= tap2_next;
+      tap3[column] <= tap3_next;
+      tap4[column] <= tap4_next;
+      tap5[column] <= tap5_next;
+    end
+    negative_sum <= negative_sum_next;
   end
 
-  // Partial sums over taps 0 to 2 and taps 3 to 5
+  // Taps 1 and 4 multiply the complemented sample 1023 - x, since
+  // -f x = f (1023 - x) - 1023 f. The correction -1023 n, for n = f1 + f4,
+  // is n + 1024 plus 1024 times the 8-bit complement of n modulo 2^18.
+  logic [7:0]          negative_complement;
+  logic [SUM_BITS-1:0] correction_low;
+  logic [SUM_BITS-1:0] correction_high;
+
+  assign negative_complement = ~8'(negative_sum);
+  assign correction_low = SUM_BITS'(negative_sum) | SUM_BITS'(1 << 10);
+  assign correction_high = SUM_BITS'(negative_complement) << 10;
+
+  // Sum register, the products of each column in carry-save form
   logic [PATCH_SAMPLES-1:0][SAMPLE_BITS-1:0] samples;
-  logic signed [17:0]                        low_next [WIDTH];
-  logic signed [17:0]                        high_next [WIDTH];
-  logic signed [17:0]                        low_sum [WIDTH];
-  logic signed [17:0]                        high_sum [WIDTH];
+  logic [TERMS-1:0][SUM_BITS-1:0]            terms [WIDTH];
+  logic [1:0][SUM_BITS-1:0]                  reduced [WIDTH];
+  logic [SUM_BITS-1:0]                       sum_word [WIDTH];
+  logic [SUM_BITS-1:2]                       carry_word [WIDTH];
   logic                                      sum_clock;
 
   assign samples = aligned_samples;
 
   always_comb begin
     for (int column = 0; column < WIDTH; column++) begin
-      low_next[column] = scale(samples[column], 7'(tap0))
-                       - scale(samples[column + 1], 7'(tap1))
-                       + scale(samples[column + 2], tap2);
-      high_next[column] = scale(samples[column + 3], tap3)
-                        - scale(samples[column + 4], 7'(tap4))
-                        + scale(samples[column + 5], 7'(tap5));
+      terms[column][0] = correction_low;
+      terms[column][1] = correction_high;
+      for (int position = 0; position < 7; position++)
+        terms[column][2 + position] = partial(samples[column + 2], tap2[column][position], position);
+      for (int position = 0; position < 6; position++)
+        terms[column][9 + position] = partial(samples[column + 3], tap3[column][position], position);
+      for (int position = 0; position < 4; position++) begin
+        terms[column][15 + position] = partial(~samples[column + 1], tap1[column][position], position);
+        terms[column][19 + position] = partial(~samples[column + 4], tap4[column][position], position);
+      end
+      for (int position = 0; position < 2; position++) begin
+        terms[column][23 + position] = partial(samples[column], tap0[column][position], position);
+        terms[column][25 + position] = partial(samples[column + 5], tap5[column][position], position);
+      end
+      reduced[column] = reduce(terms[column]);
     end
   end
 
@@ -107,18 +164,26 @@ module horizontal_filter
     .gated_clk   (sum_clock)
   );
 
+  // The two lowest bits of the carry word are always zero, so they are
+  // not stored
   always_ff @(posedge sum_clock) begin
-    low_sum <= low_next;
-    high_sum <= high_next;
+    for (int column = 0; column < WIDTH; column++) begin
+      sum_word[column] <= reduced[column][0];
+      carry_word[column] <= reduced[column][1][SUM_BITS-1:2];
+    end
+  end
+
+  for (genvar column = 0; column < WIDTH; column++) begin : g_carry_check
+    carry_low_bits: assert property (@(posedge clk) reduced[column][1][1:0] == 2'b00);
   end
 
   // Row register, (sum >> 2) in 16 bits
-  logic signed [17:0] total [WIDTH];
-  logic               row_clock;
+  logic [SUM_BITS-1:0] total [WIDTH];
+  logic                row_clock;
 
   always_comb begin
     for (int column = 0; column < WIDTH; column++)
-      total[column] = low_sum[column] + high_sum[column];
+      total[column] = sum_word[column] + {carry_word[column], 2'b00};
   end
 
   clock_gate u_row_gate (

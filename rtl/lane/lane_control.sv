@@ -48,7 +48,6 @@ module lane_control
   output logic               row_transform_load,
   output logic [1:0]         prediction_index,
   output logic               column_transform_load,
-  output logic [1:0]         row_transform_index,
   output logic               magnitude_load,
   output logic               subblock_cost_load,
 
@@ -261,6 +260,7 @@ module lane_control
   logic       row_transform_parity;
   logic       row_transform_first;
   logic       row_transform_last;
+  logic [1:0] row_transform_index;
   logic       column_transform_valid;
   logic [1:0] column_transform_row;
   logic       column_transform_parity;
