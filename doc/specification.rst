@@ -201,6 +201,14 @@ A fill writes word ``fill_word`` of buffer ``fill_buffer``. The top never
 writes the buffer that the lane is reading; if it did, the written word would
 be stored and the read data would be undefined.
 
+The lane adds each subblock's SATD to the hypothesis's sum 20 edges after its
+input register took the subblock, and at the next edge sets the hypothesis's
+abort bit if that sum is not less than the value on ``best_cost`` in the
+cycle before that edge. Once the bit is set, later subblocks of the
+hypothesis are not added, so an aborted hypothesis returns ``cost_abort`` = 1
+with ``cost_satd`` equal to its sum up to and including the subblock that set
+the bit. This includes the last subblock, in which case the sum is complete.
+
 ``cost_valid`` rises exactly 22 cycles after the lane's input register took
 the hypothesis's last subblock, once for each hypothesis, with the
 hypothesis's ``subblock_id`` on ``cost_id``. A lane that receives no
