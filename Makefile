@@ -197,3 +197,13 @@ ci-top: top-place top-early
 .PHONY: top-early
 top-early: $(TOP)/place.odb
 	signoff run signoff/axinite_top.toml --early $(TOP)/place.def --out $(TOP)/early
+
+# ---------------------------------------------------------------------------
+# Pictures for the documents
+# ---------------------------------------------------------------------------
+
+# Scale the layout pictures of the last runs into doc/images
+.PHONY: doc-images
+doc-images: $(TOP)/place.png $(LANE)/place.png
+	convert $(TOP)/place.png -resize 1000x doc/images/top_place.png
+	convert $(LANE)/place.png -resize 1000x doc/images/lane_place.png
