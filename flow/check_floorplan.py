@@ -254,9 +254,12 @@ def check_macros(design, cells, settings, failures):
         (1, 1): (x2 - width, "N"),
         (1, 0): (x2 - width - channel - width, "FN"),
     }
+    # Memories stand up to one M4 track pitch (0.048 um) below the core's top
+    # edge, so that their M4 pins lie on tracks
     for key, (x, orient) in planned.items():
         master, placed_x, placed_y, placed_orient, name = memories[key]
-        if placed_x is None or abs(placed_x - x) > 0.001 or abs(placed_y - bottom) > 0.001 or placed_orient != orient:
+        lowered = bottom - placed_y if placed_y is not None else -1
+        if placed_x is None or abs(placed_x - x) > 0.001 or not -0.001 <= lowered < 0.048 or placed_orient != orient:
             failures.append(f"memory {name} is at {placed_x} {placed_y} {placed_orient}, planned {x:.3f} {bottom:.3f} {orient}")
         else:
             print(f"memory {name}: {placed_x:.3f} {placed_y:.3f} {placed_orient} as planned")

@@ -23,6 +23,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Typical corner, for the top's typical timing view alone
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Bar DFFHQx4, which has no scan twin, and free the scan flops that the
 # swap puts in; the kit's own list would bar them
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
@@ -39,3 +42,4 @@ export NUM_CORES = 5
 include $(LANE_SETTINGS)/floorplan.mk
 include $(LANE_SETTINGS)/place.mk
 include $(LANE_SETTINGS)/cts.mk
+include $(LANE_SETTINGS)/route.mk

@@ -37,7 +37,26 @@ proc place_window_memory {inst x y orientation} {
 
 set width [expr {[[[dict get $memories 0 0] getMaster] getWidth] / double($dbu)}]
 set height [expr {[[[dict get $memories 0 0] getMaster] getHeight] / double($dbu)}]
-set bottom [expr {$core_top - $height}]
+# Put the memories' M4 pins on M4 tracks, or the router finds no access
+# to them
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$tracks getGridPatternY 0] track_origin track_count track_step
+set track_origin [expr {$track_origin / double($dbu)}]
+set track_step [expr {$track_step / double($dbu)}]
+set pin_offset $height
+foreach mterm [[[dict get $memories 0 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M4"} {
+        set pin_offset [expr {min($pin_offset, ([$box yMin] + [$box yMax]) / 2.0 / $dbu)}]
+      }
+    }
+  }
+}
+set bottom [expr {floor(($core_top - $height - $track_origin + $pin_offset) / $track_step) * $track_step + $track_origin - $pin_offset}]
 set west_bank0 $core_left
 set west_bank1 [expr {$core_left + $width + $channel}]
 set east_bank1 [expr {$core_right - $width}]

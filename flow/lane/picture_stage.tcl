@@ -1,0 +1,23 @@
+# Picture of a lane stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(DEF)
+
+# Show the layers and the kinds of nets asked for, with fill hidden
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
+  if {$layer ni $::env(PICTURE_LAYERS)} {
+    lappend options -display_option [list "Layers/$layer" false]
+  }
+}
+foreach kind {Signal Clock Reset Scan Power Ground} {
+  if {$kind ni $::env(PICTURE_NETS)} {
+    lappend options -display_option [list "Nets/$kind" false]
+  }
+}
+lappend options -display_option {"Instances/Physical/Fill cell" false}
+save_image -resolution 0.08 {*}$options $::env(IMAGE)
