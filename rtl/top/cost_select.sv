@@ -7,8 +7,7 @@ module cost_select
   input  logic                       reset,
 
   // lambda of a starting CU
-  input  logic                       lambda_load,
-  input  logic                       lambda_parity,
+  input  logic [1:0]                 lambda_load,
   input  logic [LAMBDA_BITS-1:0]     lambda_value,
 
   // issue events and the running CU
@@ -44,8 +43,19 @@ module cost_select
   localparam int RATE_BITS = LAMBDA_BITS + 3;
   localparam int HYPOTHESIS_BITS = 6;
 
+  // The rate is added to a returned SATD in two halves of 12 bits: the low half
+  // with its carry, and the high half both without and with a carry, the latter
+  // from the rate's high half plus one, which the record of the round holds. The
+  // compare takes the high half that the carry selects. No carry chain on the
+  // path from the lanes is then longer than 12 bits.
+  localparam int LOW_BITS = 12;
+  localparam int HIGH_BITS = COST_BITS - LOW_BITS;
+
+  // lambda is priced in two halves of 6 bits
+  localparam int HALF_BITS = LAMBDA_BITS / 2;
+
   // The close register loads the result two edges after the last round's costs
-  // reach the input register, one for the round winner and one for the compare.
+  // reach the input register, one for the compares and one for the choice.
   localparam logic [4:0] CLOSE_CYCLES = 5'(COST_RETURN_CYCLES + 2);
 
   // The largest SATD of a hypothesis is 16 subblocks of (16 x 16 x 1023 + 1) >> 1,
@@ -61,29 +71,45 @@ module cost_select
   logic                                   return_now;
   logic [LANES-1:0]                       return_lanes;
   logic [ID_BITS-3:0]                     return_label;
+  logic [LANES-1:0][RATE_BITS-1:0]        round_rate;
   logic [LANES-1:0][RATE_BITS-1:0]        return_rate;
+  logic [LANES-1:0][RATE_BITS-LOW_BITS:0] return_rate_carried;
 
   // lambda times rates 4 to 7, for the CUs of each parity
   logic [1:0][3:0][RATE_BITS-1:0]         rate_cost;
   logic [RATE_BITS-1:0]                   lambda_wide;
+  logic [1:0][HALF_BITS+2:0]              lambda_three;
+  logic [1:0][HALF_BITS+2:0]              lambda_five;
+  logic [1:0][HALF_BITS+2:0]              lambda_seven;
 
   // input register
   logic [LANES-1:0]                       input_valid;
+  logic [LANES-1:0][LOW_BITS:0]           input_low;
+  logic [LANES-1:0][HIGH_BITS-1:0]        input_high;
+  logic [LANES-1:0][HIGH_BITS-1:0]        input_high_carried;
   logic [LANES-1:0][COST_BITS-1:0]        input_cost;
+  logic [LANES-1:0][COST_BITS-1:0]        input_satd;
 
   // round winner
   logic [LANES-1:0]                       wins;
-  logic [COST_BITS-1:0]                   winning_cost;
-  logic [1:0]                             winning_lane;
+  logic [COST_BITS-1:0]                   reference_cost;
+  logic [LANES-1:0]                       below_reference;
   logic                                   winner_valid;
+  logic [LANES-1:0]                       winner_lanes;
   logic [COST_BITS-1:0]                   winner_cost;
+  logic [COST_BITS-1:0]                   winner_satd;
+  logic [3:0]                             winner_round;
+  logic [LANES-1:0]                       winner_below;
+  logic [1:0]                             winner_lane;
   logic [HYPOTHESIS_BITS-1:0]             winner_hypothesis;
   logic                                   winner_last;
   logic                                   winner_parity;
+  logic                                   winner_better;
 
   // best of the running CU
   logic                                   update;
   (* keep *) logic [COST_BITS-1:0]        running_cost;
+  logic [COST_BITS-1:0]                   running_satd;
   logic [HYPOTHESIS_BITS-1:0]             running_hypothesis;
   logic                                   running_found;
 
@@ -97,23 +123,45 @@ module cost_select
   logic                                   close_buffer;
   logic [1:0]                             close_original_slot;
   logic [COST_BITS-1:0]                   previous_cost;
+  logic [COST_BITS-1:0]                   previous_satd;
   logic [HYPOTHESIS_BITS-1:0]             previous_hypothesis;
   logic                                   previous_found;
   logic                                   chosen_found;
   logic [COST_BITS-1:0]                   chosen_cost;
-  logic [HYPOTHESIS_BITS-1:0]             chosen_hypothesis;
-  logic [1:0]                             chosen_rate_index;
   logic [COST_BITS-1:0]                   chosen_satd;
+  logic [HYPOTHESIS_BITS-1:0]             chosen_hypothesis;
 
-  // price the rates of a starting CU
+  // The sequencer holds the lambda of a starting CU from its start through its
+  // setup, so the odd multiples of its halves are formed a cycle ahead in
+  // free-running registers, and the load only joins the halves.
   assign lambda_wide = RATE_BITS'(lambda_value);
 
-  always_ff @(posedge core_clk) begin
-    if (lambda_load) begin
-      rate_cost[lambda_parity][0] <= lambda_wide <<< 2;
-      rate_cost[lambda_parity][1] <= (lambda_wide <<< 2) + lambda_wide;
-      rate_cost[lambda_parity][2] <= (lambda_wide <<< 2) + (lambda_wide <<< 1);
-      rate_cost[lambda_parity][3] <= (lambda_wide <<< 3) - lambda_wide;
+  for (genvar half = 0; half < 2; half++) begin : multiple
+    logic [HALF_BITS+2:0] part;
+
+    assign part = (HALF_BITS+3)'(lambda_value[HALF_BITS*half +: HALF_BITS]);
+
+    always_ff @(posedge core_clk) begin
+      lambda_three[half] <= (part <<< 1) + part;
+      lambda_five[half] <= (part <<< 2) + part;
+      lambda_seven[half] <= (part <<< 3) - part;
+    end
+  end
+
+  // Join the halves of a multiple.
+  function automatic logic [RATE_BITS-1:0] join_halves(input logic [1:0][HALF_BITS+2:0] halves);
+    join_halves = (RATE_BITS'(halves[1]) <<< HALF_BITS) + RATE_BITS'(halves[0]);
+  endfunction
+
+  // price the rates of a starting CU
+  for (genvar parity = 0; parity < 2; parity++) begin : price
+    always_ff @(posedge core_clk) begin
+      if (lambda_load[parity]) begin
+        rate_cost[parity][0] <= lambda_wide <<< 2;
+        rate_cost[parity][1] <= join_halves(lambda_five);
+        rate_cost[parity][2] <= join_halves(lambda_three) <<< 1;
+        rate_cost[parity][3] <= join_halves(lambda_seven);
+      end
     end
   end
 
@@ -136,16 +184,29 @@ module cost_select
   // The record of the round labels and prices its costs, so that no choice on the
   // returned label lies on the path from the lanes. Each returned label is checked
   // against the record.
+  for (genvar lane = 0; lane < LANES; lane++) begin : round_rates
+    assign round_rate[lane] = rate_cost[subblock_label[5]][rate_index(subblock_label[3], 2'(lane))];
+  end
+
   always_ff @(posedge core_clk) begin
     if ((|subblock_valid) && subblock_last) begin
       return_lanes <= subblock_valid;
       return_label <= subblock_label;
+      return_rate <= round_rate;
       for (int lane = 0; lane < LANES; lane++)
-        return_rate[lane] <= rate_cost[subblock_label[5]][rate_index(subblock_label[3], 2'(lane))];
+        return_rate_carried[lane] <= (RATE_BITS-LOW_BITS+1)'(round_rate[lane][RATE_BITS-1:LOW_BITS]) + 1'b1;
     end
   end
 
-  assign return_now = (return_count == 5'd1);
+  // The return flag is decoded a cycle early into a register, because it
+  // enables the whole input register. Rounds are 144 cycles apart, so the count
+  // is never reloaded in that cycle.
+  always_ff @(posedge core_clk) begin
+    if (reset)
+      return_now <= 1'b0;
+    else
+      return_now <= (return_count == 5'd2);
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : priced
     logic [ID_BITS-1:0]   id;
@@ -162,10 +223,18 @@ module cost_select
         input_valid[lane] <= return_now && return_lanes[lane] && cost_valid[lane] && !cost_abort[lane];
     end
 
+    // add the rate in halves
     always_ff @(posedge core_clk) begin
-      if (return_now)
-        input_cost[lane] <= satd + COST_BITS'(return_rate[lane]);
+      if (return_now) begin
+        input_low[lane] <= {1'b0, satd[LOW_BITS-1:0]} + {1'b0, return_rate[lane][LOW_BITS-1:0]};
+        input_high[lane] <= satd[COST_BITS-1:LOW_BITS] + HIGH_BITS'(return_rate[lane][RATE_BITS-1:LOW_BITS]);
+        input_high_carried[lane] <= satd[COST_BITS-1:LOW_BITS] + HIGH_BITS'(return_rate_carried[lane]);
+        input_satd[lane] <= satd;
+      end
     end
+
+    assign input_cost[lane] = {input_low[lane][LOW_BITS] ? input_high_carried[lane] : input_high[lane],
+                               input_low[lane][LOW_BITS-1:0]};
 
     // every issued hypothesis returns on time with its label
     cost_returned: assert property (@(posedge core_clk) disable iff (reset)
@@ -199,14 +268,18 @@ module cost_select
     assign wins[lane] = input_valid[lane] && (&beats);
   end
 
-  // select the round winner
-  always_comb begin
-    winning_cost = '0;
-    winning_lane = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      winning_cost = winning_cost | ({COST_BITS{wins[lane]}} & input_cost[lane]);
-      winning_lane = winning_lane | ({2{wins[lane]}} & 2'(lane));
-    end
+  // The last round of a CU is compared with the best of its earlier rounds and
+  // the others with the running best. Neither changes from the edge after a
+  // round's last issue until its winner is known, so the one to compare with is
+  // taken into a register beforehand. Each lane's cost is compared beside the
+  // lane compare, so that the update and the close take the result from a
+  // register.
+  always_ff @(posedge core_clk) begin
+    reference_cost <= return_label[4] ? previous_cost : running_cost;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : reference
+    assign below_reference[lane] = input_cost[lane] < reference_cost;
   end
 
   always_ff @(posedge core_clk) begin
@@ -216,18 +289,36 @@ module cost_select
       winner_valid <= |input_valid;
   end
 
-  // The label of the round comes from the expected return, which the lanes' labels
-  // match.
+  // The winner register keeps the compares alone. The input register holds the
+  // round's costs until the next round returns, so the winner's cost, SATD and
+  // label are formed from them in the next cycle. The label of the round comes
+  // from the expected return, which the lanes' labels match.
   always_ff @(posedge core_clk) begin
-    winner_cost <= winning_cost;
-    winner_hypothesis <= {return_label[3:0], winning_lane};
+    winner_lanes <= wins;
+    winner_below <= below_reference;
+    winner_round <= return_label[3:0];
     winner_last <= return_label[4];
     winner_parity <= return_label[5];
   end
 
+  // select the winner's cost and SATD
+  always_comb begin
+    winner_cost = '0;
+    winner_satd = '0;
+    winner_lane = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      winner_cost = winner_cost | ({COST_BITS{winner_lanes[lane]}} & input_cost[lane]);
+      winner_satd = winner_satd | ({COST_BITS{winner_lanes[lane]}} & input_satd[lane]);
+      winner_lane = winner_lane | ({2{winner_lanes[lane]}} & 2'(lane));
+    end
+  end
+
+  assign winner_hypothesis = {winner_round, winner_lane};
+  assign winner_better = |(winner_lanes & winner_below);
+
   // Rounds before the last one update the running best. Earlier rounds hold
   // lower hypothesis indexes, so only a smaller cost replaces the best.
-  assign update = winner_valid && !winner_last && (winner_cost < running_cost);
+  assign update = winner_valid && !winner_last && winner_better;
 
   always_ff @(posedge core_clk) begin
     if (reset || issue_cu_first) begin
@@ -239,6 +330,11 @@ module cost_select
       running_hypothesis <= winner_hypothesis;
       running_found <= 1'b1;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (update)
+      running_satd <= winner_satd;
   end
 
   // Each lane has its own copy beside its pins. Every copy loads the same value
@@ -265,6 +361,7 @@ module cost_select
       close_buffer <= cu_buffer;
       close_original_slot <= cu_original_slot;
       previous_cost <= running_cost;
+      previous_satd <= running_satd;
       previous_hypothesis <= running_hypothesis;
       previous_found <= running_found;
     end
@@ -282,7 +379,7 @@ module cost_select
 
   // close the CU with its last round
   assign close_now = (close_count == 5'd1);
-  assign close_take = winner_valid && winner_last && (winner_cost < previous_cost);
+  assign close_take = winner_valid && winner_last && winner_better;
 
   always_ff @(posedge core_clk) begin
     if (reset)
@@ -291,15 +388,12 @@ module cost_select
       done_valid <= close_now;
   end
 
+  // The SATD travels beside the cost from the input register on, so the close
+  // only selects.
   assign chosen_found = close_take || previous_found;
   assign chosen_cost = close_take ? winner_cost : previous_cost;
   assign chosen_hypothesis = close_take ? winner_hypothesis : previous_hypothesis;
-
-  // take the rate back off the cost, with its own CU's lambda
-  assign chosen_rate_index = rate_index(chosen_hypothesis[5], chosen_hypothesis[1:0]);
-  assign chosen_satd = chosen_found
-                       ? chosen_cost - COST_BITS'(rate_cost[close_parity][chosen_rate_index])
-                       : COST_MAX;
+  assign chosen_satd = close_take ? winner_satd : (previous_found ? previous_satd : COST_MAX);
 
   always_ff @(posedge core_clk) begin
     if (close_now) begin
@@ -317,6 +411,31 @@ module cost_select
   one_winner: assert property (@(posedge core_clk) disable iff (reset)
     $onehot0(wins));
 
+  // the best to compare with is settled when the costs arrive
+  reference_settled: assert property (@(posedge core_clk) disable iff (reset)
+    |input_valid |-> reference_cost == (return_label[4] ? previous_cost : running_cost));
+
+  // the registered compare matches the best it is taken against
+  winner_compared: assert property (@(posedge core_clk) disable iff (reset)
+    winner_valid |-> winner_better == (winner_cost < (winner_last ? previous_cost : running_cost)));
+
+  // the carried SATD is the winner's cost less its rate
+  winner_priced: assert property (@(posedge core_clk) disable iff (reset)
+    winner_valid |-> winner_cost - winner_satd
+                     == COST_BITS'(rate_cost[winner_parity][rate_index(winner_hypothesis[5], winner_hypothesis[1:0])]));
+
+  // the decoded return flag matches the count
+  return_decoded: assert property (@(posedge core_clk) disable iff (reset)
+    return_now == (return_count == 5'd1));
+
+  // the winner's costs are still in the input register
+  input_held: assert property (@(posedge core_clk) disable iff (reset)
+    winner_valid |-> !$past(return_now));
+
+  // lambda is settled before the rates are loaded
+  lambda_settled: assert property (@(posedge core_clk) disable iff (reset)
+    |lambda_load |-> $past(lambda_value) == lambda_value);
+
   // rounds before the last belong to the running CU
   round_of_running_cu: assert property (@(posedge core_clk) disable iff (reset)
     winner_valid && !winner_last |-> winner_parity == cu_parity && !issue_cu_first);
@@ -327,7 +446,7 @@ module cost_select
 
   // a lambda is not replaced while its CU can still return costs
   lambda_free: assert property (@(posedge core_clk) disable iff (reset)
-    lambda_load |-> close_count == '0 || close_parity != lambda_parity);
+    |lambda_load |-> close_count == '0 || !lambda_load[close_parity]);
 
   // the close ends before the next CU's last issue
   close_in_order: assert property (@(posedge core_clk) disable iff (reset)

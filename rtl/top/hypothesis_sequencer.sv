@@ -55,18 +55,19 @@ module hypothesis_sequencer
   output logic                        cu_no_window,
 
   // lambda of a starting CU
-  output logic                        lambda_load,
-  output logic                        lambda_parity,
+  output logic [1:0]                  lambda_load,
   output logic [LAMBDA_BITS-1:0]      lambda_value
 );
 
   // The setup count runs from 1 to SETUP_LAST after the start decision. The four
-  // setup entries (x and y of candidate 0, then of candidate 1) enter the three
-  // setup stages of the motion field one a cycle from SETUP_SUM. The first entry
-  // loads with the CU's own registers at CU_BEGIN, which is the earliest edge at
-  // which the running CU no longer reads them; the others follow on the next three
-  // edges, still well before the first issue reads them.
-  localparam logic [3:0] SETUP_SUM = 4'd4;
+  // setup entries (x and y of candidate 0, then of candidate 1) enter the six
+  // setup registers of the motion field one a cycle from SETUP_PICK, which is the
+  // count of the start decision. The first entry loads with the CU's own
+  // registers at CU_BEGIN, which is the earliest edge at which the running CU no
+  // longer reads them; the others follow on the next three edges, still well
+  // before the first issue reads them.
+  localparam logic [3:0] SETUP_PICK = 4'd0;
+  localparam logic [3:0] SETUP_STAGES = 4'd6;
   localparam logic [3:0] CU_BEGIN = 4'd6;
   localparam logic [3:0] SETUP_LAST = 4'd9;
 
@@ -93,9 +94,11 @@ module hypothesis_sequencer
 
   // setup and step control
   logic [3:0]                 setup_count;
+  logic [3:0]                 setup_count_next;
   logic                       setup_begin;
   logic                       cu_begin;
   logic                       setup_done;
+  logic                       issue_next;
   logic [3:0]                 round;
   logic [3:0]                 last_round;
   logic                       last_step;
@@ -105,6 +108,7 @@ module hypothesis_sequencer
   logic [7:0]                 cu_direction_enable;
   logic [3:0]                 cu_distance_enable;
   logic [4*DISTANCE_BITS-1:0] cu_distance;
+  logic [LANES-1:0][10:0]     cu_minus_distance;
 
   // direction of the round
   logic [2:0]                 direction;
@@ -115,9 +119,10 @@ module hypothesis_sequencer
 
   assign start_ready = !pending_valid && !reset;
 
-  // take a start
+  // The start registers follow the start fields while no start is held, so
+  // their enable is a register and they hold from the transfer on.
   always_ff @(posedge core_clk) begin
-    if (start_valid && start_ready) begin
+    if (!pending_valid) begin
       pending_tag <= start_tag;
       pending_two <= start_two;
       pending_no_window <= start_no_window;
@@ -152,20 +157,47 @@ module hypothesis_sequencer
                        && (!step_running || (last_step && (step_phase >= BEGIN_PHASE)));
 
   // count the setup
+  always_comb begin
+    if (setup_begin)
+      setup_count_next = 4'd1;
+    else if (setup_count == SETUP_LAST)
+      setup_count_next = 4'd0;
+    else if (setup_count != 4'd0)
+      setup_count_next = setup_count + 4'd1;
+    else
+      setup_count_next = 4'd0;
+  end
+
   always_ff @(posedge core_clk) begin
     if (reset)
       setup_count <= 4'd0;
-    else if (setup_begin)
-      setup_count <= 4'd1;
-    else if (setup_count == SETUP_LAST)
-      setup_count <= 4'd0;
-    else if (setup_count != 4'd0)
-      setup_count <= setup_count + 4'd1;
+    else
+      setup_count <= setup_count_next;
   end
 
-  assign cu_begin = (setup_count == CU_BEGIN);
+  // The CU begins on the edge that ends count CU_BEGIN. Its flag is decoded a
+  // count early into a register, because it enables every register of the CU.
+  // The rate table of cost select has a flag of its own for each parity. The
+  // starting CU takes the parity that the running CU does not have, which
+  // changes only on the edge that begins a CU.
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      cu_begin <= 1'b0;
+      lambda_load <= '0;
+    end else begin
+      cu_begin <= (setup_count == CU_BEGIN - 4'd1);
+      lambda_load[0] <= (setup_count == CU_BEGIN - 4'd1) && cu_parity;
+      lambda_load[1] <= (setup_count == CU_BEGIN - 4'd1) && !cu_parity;
+    end
+  end
+
   assign setup_done = (setup_count == SETUP_LAST);
-  assign setup_entry = 2'(setup_count - SETUP_SUM);
+
+  // The entry picked at a count is the count, taken into a register a cycle
+  // ahead for the wide pick.
+  always_ff @(posedge core_clk) begin
+    setup_entry <= 2'(setup_count_next - SETUP_PICK);
+  end
   assign setup_write = (setup_count >= CU_BEGIN) && (setup_count <= SETUP_LAST);
   assign setup_write_entry = 2'(setup_count - CU_BEGIN);
   assign setup_model = pending_model;
@@ -183,6 +215,8 @@ module hypothesis_sequencer
       cu_direction_enable <= pending_direction_enable;
       cu_distance_enable <= pending_distance_enable;
       cu_distance <= pending_distance;
+      for (int lane = 0; lane < LANES; lane++)
+        cu_minus_distance[lane] <= -{1'b0, pending_distance[DISTANCE_BITS*lane +: DISTANCE_BITS]};
     end
   end
 
@@ -198,24 +232,30 @@ module hypothesis_sequencer
     end
   end
 
-  // step through phases, subblocks and rounds
+  // Step through phases, subblocks and rounds. The candidate of the round has a
+  // register of its own, because it selects the candidate registers of the
+  // motion field.
   always_ff @(posedge core_clk) begin
     if (reset) begin
       step_running <= 1'b0;
       step_phase <= 4'd0;
       step_subblock <= 4'd0;
       round <= 4'd0;
+      step_candidate <= 1'b0;
     end else if (cu_begin) begin
       step_running <= 1'b1;
       step_phase <= 4'd0;
       step_subblock <= 4'd0;
       round <= 4'd0;
+      step_candidate <= 1'b0;
     end else if (step_running) begin
       if (step_phase == ISSUE_PHASE) begin
         step_phase <= 4'd0;
         step_subblock <= step_subblock + 4'd1;
-        if (step_subblock == 4'd15)
+        if (step_subblock == 4'd15) begin
           round <= round + 4'd1;
+          step_candidate <= 1'((round + 4'd1) >> 3);
+        end
         if (last_step)
           step_running <= 1'b0;
       end else begin
@@ -224,34 +264,58 @@ module hypothesis_sequencer
     end
   end
 
-  assign issue = step_running && (step_phase == ISSUE_PHASE);
-  assign issue_cu_first = issue && (round == 4'd0) && (step_subblock == 4'd0);
-  assign issue_cu_last = issue && last_step;
-  assign step_candidate = round[3];
+  // The issue flags are decoded a phase early into registers, because they
+  // enable the issue register, the closing CU and the best-cost copies. The round
+  // and subblock do not change on the edge before an issue, and a CU never begins
+  // on it.
+  assign issue_next = !cu_begin && step_running && (step_phase == ISSUE_PHASE - 4'd1);
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      issue <= 1'b0;
+      issue_cu_first <= 1'b0;
+      issue_cu_last <= 1'b0;
+    end else begin
+      issue <= issue_next;
+      issue_cu_first <= issue_next && (round == 4'd0) && (step_subblock == 4'd0);
+      issue_cu_last <= issue_next && last_step;
+    end
+  end
+
 
   // decode the direction
   assign direction = round[2:0];
-  assign x_plus = (direction == 3'd0) || (direction == 3'd4) || (direction == 3'd5);
-  assign x_minus = (direction == 3'd1) || (direction == 3'd6) || (direction == 3'd7);
-  assign y_plus = (direction == 3'd2) || (direction == 3'd4) || (direction == 3'd6);
-  assign y_minus = (direction == 3'd3) || (direction == 3'd5) || (direction == 3'd7);
+  always_ff @(posedge core_clk) begin
+    x_plus <= (direction == 3'd0) || (direction == 3'd4) || (direction == 3'd5);
+    x_minus <= (direction == 3'd1) || (direction == 3'd6) || (direction == 3'd7);
+    y_plus <= (direction == 3'd2) || (direction == 3'd4) || (direction == 3'd6);
+    y_minus <= (direction == 3'd3) || (direction == 3'd5) || (direction == 3'd7);
+  end
 
   // offsets and labels of the four hypotheses
   for (genvar lane = 0; lane < LANES; lane++) begin : hypothesis
     logic [10:0] distance;
+    logic [10:0] step_x;
+    logic [10:0] step_y;
 
     assign distance = {1'b0, cu_distance[DISTANCE_BITS*lane +: DISTANCE_BITS]};
-    assign offset_x[11*lane +: 11] = x_plus ? distance : (x_minus ? -distance : 11'd0);
-    assign offset_y[11*lane +: 11] = y_plus ? distance : (y_minus ? -distance : 11'd0);
+
+    // The direction flags and the offsets are registered, so that the motion
+    // field adds the offsets from registers. They lag the round by two edges,
+    // which the step covers. The negated distances are taken with the CU.
+    always_ff @(posedge core_clk) begin
+      step_x <= x_plus ? distance : (x_minus ? cu_minus_distance[lane] : 11'd0);
+      step_y <= y_plus ? distance : (y_minus ? cu_minus_distance[lane] : 11'd0);
+    end
+
+    assign offset_x[11*lane +: 11] = step_x;
+    assign offset_y[11*lane +: 11] = step_y;
     assign lane_enable[lane] = !cu_no_window
                                && cu_direction_enable[direction]
                                && cu_distance_enable[lane];
     assign lane_id[ID_BITS*lane +: ID_BITS] = {cu_parity, round == last_round, round, 2'(lane)};
   end
 
-  // lambda of the starting CU
-  assign lambda_load = cu_begin;
-  assign lambda_parity = !cu_parity;
   assign lambda_value = pending_lambda;
 
   // start fields are held until the transfer
@@ -267,8 +331,26 @@ module hypothesis_sequencer
   begin_after_last: assert property (@(posedge core_clk) disable iff (reset)
     cu_begin |-> !step_running || issue_cu_last);
 
-  // the count leaves room for the setup stages
+  // the decoded flags match the count and the step
+  begin_decoded: assert property (@(posedge core_clk) disable iff (reset)
+    cu_begin == (setup_count == CU_BEGIN) && (|lambda_load) == cu_begin);
+
+  load_parity: assert property (@(posedge core_clk) disable iff (reset)
+    cu_begin |-> lambda_load == (cu_parity ? 2'b01 : 2'b10));
+
+  entry_decoded: assert property (@(posedge core_clk) disable iff (reset)
+    setup_count >= SETUP_PICK && setup_count < SETUP_PICK + 4'd4 |-> setup_entry == 2'(setup_count - SETUP_PICK));
+
+  candidate_of_round: assert property (@(posedge core_clk) disable iff (reset)
+    step_candidate == round[3]);
+
+  issue_decoded: assert property (@(posedge core_clk) disable iff (reset)
+    issue == (step_running && step_phase == ISSUE_PHASE)
+    && issue_cu_first == (issue && round == 4'd0 && step_subblock == 4'd0)
+    && issue_cu_last == (issue && last_step));
+
+  // the count leaves room for the setup stages of the motion field
   setup_schedule: assert property (@(posedge core_clk)
-    SETUP_SUM + 4'd2 == CU_BEGIN && CU_BEGIN + 4'd3 == SETUP_LAST);
+    SETUP_PICK + SETUP_STAGES == CU_BEGIN && CU_BEGIN + 4'd3 == SETUP_LAST);
 
 endmodule

@@ -88,8 +88,7 @@ module search_engine
   logic [1:0]                 cu_original_slot;
   logic [TAG_BITS-1:0]        cu_tag;
   logic                       cu_no_window;
-  logic                       lambda_load;
-  logic                       lambda_parity;
+  logic [1:0]                 lambda_load;
   logic [LAMBDA_BITS-1:0]     lambda_value;
 
   hypothesis_sequencer u_sequencer (
@@ -134,7 +133,6 @@ module search_engine
     .cu_tag                 (cu_tag),
     .cu_no_window           (cu_no_window),
     .lambda_load            (lambda_load),
-    .lambda_parity          (lambda_parity),
     .lambda_value           (lambda_value)
   );
 
@@ -194,7 +192,6 @@ module search_engine
     .core_clk           (core_clk),
     .reset              (reset),
     .lambda_load        (lambda_load),
-    .lambda_parity      (lambda_parity),
     .lambda_value       (lambda_value),
     .issue_cu_first     (issue_cu_first),
     .issue_cu_last      (issue_cu_last),
