@@ -546,22 +546,31 @@ Aspect ratios are long side to short side.
 Lane
 ~~~~
 
-The lane is about 195 x 97.5 um. Utilization is the area of the cells (taps
-included, fill excluded) and macros over the core of the routed lane, and the
-target is 52%: about 3,700 um2 of cells after scan, grown about 15% by the
-clock tree and repair, plus 5,618 um2 of SRAM, gives about 19,000 um2 of core.
-The outline is confirmed from the first full pass.
+The plan sized the lane for 26,000 cells and 3,700 um2 of cells after scan.
+The RTL synthesizes to about 13,000 cells (the first synthesis, with its own
+constraints, gave 13,024; the project's synthesis after the arithmetic
+rework gives 13,063), and the first routed pass had 2,417 um2 of cells with
+taps, so the planned size is corrected to about 13,000 cells a lane. The
+function is neither padded nor cut.
+
+Utilization is the area of the cells (taps included, fill excluded) and
+macros over the core of the routed lane, and the target is 52%. The first
+routed pass gave 2,417 um2 of cells beside 5,618 um2 of SRAM, so the core is
+about 15,400 um2: the lane is 172.8 x 90.72 um (1.9:1), with a core of
+171.72 x 89.64 um. The 84 um SRAMs set the height.
 
 Every port is on the south edge (a long edge), on M5, mostly in its middle
-half, facing the top's spine. The SRAMs stand upright (84 um of the 97.5) as
+half, facing the top's spine. The SRAMs stand upright (84 um of the 90.72) as
 two facing pairs: buffer 0's bank 0 (MY) and bank 1 (R0) at the west end with
 their pins into a shared channel, and buffer 1's pair alike at the east end.
-Each channel holds its buffer's aligner, so that the two words of a read meet
-there. The filters, the SATD and the accumulator sit between the pairs. The
+The RTL selects the buffer before a single aligner, so the aligner, the
+filters, the SATD and the accumulator sit between the pairs, and the
+channels hold the memories' pins, their hold buffers and the read
+registers. The
 port registers, the abort compare and its flop sit in the south third, next to
 the ``best_cost`` pins.
 
-The south third of the lane carries no M6 wires or straps. That band is a
+The south third of the lane (30.24 um) carries no M6 wires or straps. That band is a
 third of the lane's M6 tracks and is reserved for the top's wires that cross
 the lane. Signals route on M2 to M6, and the supply pins are on M6 outside the
 band.
@@ -569,7 +578,9 @@ band.
 Top
 ~~~
 
-The top is about 462 x 217 um. A front end about 60 um wide along the west
+The top's outline follows from the lane's. It is two lanes, the 12 um
+channel and a 60 um front end wide, and two lanes and a 22 um spine tall,
+about 420 x 204 um (2.1:1) for the lane above. The front end along the west
 edge holds the candidate intake and the candidate model memory (MY, pins east)
 in the middle, the reference FIFO under the ``reference_`` pins at the
 north-west, the original memory (MY) over the ``original_`` pins at the
@@ -614,8 +625,10 @@ SRAMs. Each has its place in the floorplan above, and the copy of the best
 cost beside each lane keeps the broadcast inside one cycle.
 
 Every SRAM input needs 50 ps of hold at every corner, which at FF takes 3 to 5
-buffers an input. Each SRAM's clock pin is therefore tapped about 60 ps
-earlier on the tree than the registers that write it: the write paths have
+buffers an input. Each SRAM's clock pin is therefore tapped earlier on
+the tree than the registers that write it (about 60 ps planned; the routed
+lane reaches 51 to 53 ps at SS, because the tree cannot reach the memories'
+far corners sooner without more insertion delay): the write paths have
 hundreds of picoseconds of setup slack, and the read path gains the same
 time. Hold buffers in the base may take at most 5% of each level's cell area,
 which leaves room for the ECO.

@@ -1,12 +1,13 @@
 # Lane floorplan settings
 
-# Outline, set from the first full pass. That pass placed 3,016 um2 of cells
-# with taps in a 195 x 97.7 um lane. With 15% more for the tree and repair
-# and 5,618 um2 of memories, 52% needs a core of 17,470 um2. The die is
-# 187.92 x 93.96 um (2.0:1), and the core keeps 0.54 um on every side, so it
-# is 3,460 sites by 344 rows (17,354 um2).
-export DIE_AREA = 0 0 187.92 93.96
-export CORE_AREA = 0.54 0.54 187.38 93.42
+# Outline, set from the first full pass. That pass routed the lane with
+# 2,417 um2 of cells with taps beside 5,618 um2 of memories, 46.3% of the
+# earlier 17,354 um2 core. 52% needs a core of about 15,450 um2. The die is
+# 172.8 x 90.72 um (1.9:1), and the core keeps 0.54 um on every side, so it
+# is 3,180 sites by 332 rows (15,393 um2). The 84 um memories still fit the
+# 89.64 um core height with their row halos.
+export DIE_AREA = 0 0 172.8 90.72
+export CORE_AREA = 0.54 0.54 172.26 90.18
 
 # Utilization of the routed lane, cells with taps and memories over the
 # core. The tree and repair are to add about 15% to the placed cell area.
@@ -25,7 +26,7 @@ export MACRO_ROWS_HALO_Y = 2
 export LANE_HOLD_ROOM = 3.0
 
 # Reserved band, the south third of the lane, with no M6
-export LANE_BAND_HEIGHT = 31.32
+export LANE_BAND_HEIGHT = 30.24
 
 # Power grid. M5 straps are widened to 0.696 um (a width of the layer's
 # table) at a 5.4 um pitch, and M6 straps stand only north of the band.

@@ -132,7 +132,7 @@ module horizontal_filter
   logic [TERMS-1:0][SUM_BITS-1:0]            terms [WIDTH];
   logic [1:0][SUM_BITS-1:0]                  reduced [WIDTH];
   logic [SUM_BITS-1:0]                       sum_word [WIDTH];
-  logic [SUM_BITS-1:2]                       carry_word [WIDTH];
+  logic [SUM_BITS-3:0]                       carry_word [WIDTH];
   logic                                      sum_clock;
 
   assign samples = aligned_samples;

@@ -145,7 +145,7 @@ module vertical_filter
   logic [TERMS-1:0][SUM_BITS-1:0] terms [COLUMNS];
   logic [1:0][SUM_BITS-1:0]       reduced [COLUMNS];
   logic [SUM_BITS-1:0]            sum_word [COLUMNS];
-  logic [SUM_BITS-1:2]            carry_word [COLUMNS];
+  logic [SUM_BITS-3:0]            carry_word [COLUMNS];
   logic                           sum_clock;
 
   assign newest = horizontal_row;
