@@ -22,6 +22,8 @@ PLACE_ROUTE_SETTINGS = OPENROAD_EXE=$(OPENROAD_EXE) PRE_FLOORPLAN_TCL=$(CURDIR)/
 
 # Simulation and equivalence
 SIMULATOR = poppy
+SIMULATE = $(SIMULATOR) sim
+VERILATE = $(SIMULATOR) verilate
 EQUIVALENCE = eqcheck
 
 # Pictures and DEF reading, which the router's database cannot give
