@@ -344,3 +344,268 @@ top-early: $(TOP)/place.odb
 doc-images: $(TOP)/place.png $(LANE)/place.png
 	convert $(TOP)/place.png -resize 1000x doc/images/top_place.png
 	convert $(LANE)/place.png -resize 1000x doc/images/lane_place.png
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# Targets that the sign-off command does not measure, on the final layouts
+# of both levels. Each file is a variable, so that a check can be run on
+# another database or netlist of the level, and a missing file fails the
+# check. Each check runs every level and fails if any level fails.
+CHECKS = build/checks
+CHECK_THREADS = 4
+CHECK_TIME_LIMIT = 1800
+CHECK_SESSION = $(OPENROAD_EXE) -exit -no_splash -threads $(CHECK_THREADS)
+
+# Files of each level
+CHECK_LANE_DATABASE ?= $(LANE)/final.odb
+CHECK_LANE_NETLIST ?= $(LANE)/final.v
+CHECK_LANE_SPEF ?= $(LANE)/final.spef
+CHECK_TOP_DATABASE ?= $(TOP)/final.odb
+CHECK_TOP_NETLIST ?= $(TOP)/final.v
+CHECK_TOP_SPEF ?= $(TOP)/final.spef
+CHECK_LANE_VIEW_DIRECTORY ?= $(LANE_VIEWS)
+CHECK_LANE_SDC_func = flow/constraints/lane_func.sdc
+CHECK_LANE_SDC_shift = flow/constraints/lane_shift.sdc
+CHECK_TOP_SDC_func = flow/constraints/top_func.sdc
+CHECK_TOP_SDC_shift = flow/constraints/top_shift.sdc
+
+# Kit views of each corner, in the thresholds that both levels use. The
+# memories have a typical view only, which serves every corner.
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECK_CORNERS = slow fast typical
+CHECK_CORNER_slow = SS
+CHECK_CORNER_fast = FF
+CHECK_CORNER_typical = TT
+CHECK_VT = LVT SLVT
+CHECK_LANE_MEMORY_LIBERTY = $(CHECK_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+CHECK_TOP_MEMORY_LIBERTY = $(CHECK_LANE_MEMORY_LIBERTY) $(CHECK_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+check_liberty = $(foreach vt,$(CHECK_VT),$(sort $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(CHECK_CORNER_$(1))_nldm_2*.lib*))) \
+  $(CHECK_$(2)_MEMORY_LIBERTY)
+CHECK_LEF = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(CHECK_PLATFORM)/lef/fakeram_256x128.lef \
+  $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef
+CHECK_RC = $(CHECK_PLATFORM)/setRC.tcl
+
+# Print a check's own lines from its log and keep its status
+define check_log
+  status=$$?; grep -v -E '^(read |generated-by|\[INFO|\[WARNING|wrote |  [^ ]+$$)' $(1); exit $$status
+endef
+
+# Run each level's part of a check, and fail if any part failed
+define check_levels
+	@failed=0; for part in $(2); do $(MAKE) --no-print-directory $(1)-$$part || failed=1; done; exit $$failed
+endef
+
+.PHONY: checks check-scan-shift check-four-state check-slvt check-utilization check-clock-tree check-hold-buffers \
+  check-band-drop check-flat-timing
+checks:
+	$(call check_levels,check,scan-shift four-state slvt utilization clock-tree hold-buffers band-drop flat-timing)
+
+# Scan shift through every chain of a level's final netlist. The chains are
+# traced in the netlist for their length and polarity, and a bench shifts a
+# pattern through all of them at once with scan_en and test_mode held at 1.
+check-scan-shift:
+	$(call check_levels,check-scan-shift,lane top)
+
+CHECK_SCAN_LIBERTY = $(call check_liberty,slow,TOP)
+CHECK_SCAN_MODELS = tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x256.sv
+CHECK_SCAN_lane = $(CHECK_LANE_NETLIST) --top axinite_lane --chains 4 --clocks core_clk \
+  --hold scan_en=1 test_mode=1 core_rst_n=1
+CHECK_SCAN_top = $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) --top axinite_top --chains 20 --through u_lane:4 \
+  --clocks core_clk ref_clk --chain-clock 19=ref_clk --hold scan_en=1 test_mode=1 core_rst_n=1 ref_rst_n=1
+CHECK_SCAN_NETLISTS_lane = $(CHECK_LANE_NETLIST)
+CHECK_SCAN_NETLISTS_top = $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+
+define scan_shift_level
+.PHONY: check-scan-shift-$(1)
+check-scan-shift-$(1):
+	@echo "Checking the scan chains of the $(1)"
+	@rm -rf $(CHECKS)/scan_shift/$(1)
+	@mkdir -p $(CHECKS)/scan_shift/$(1)
+	@python3 -B flow/checks/cell_models.py --liberty $$(CHECK_SCAN_LIBERTY) --netlist $$(CHECK_SCAN_NETLISTS_$(1)) \
+	  --skip fakeram_256x128 fakeram7_64x256 --output $(CHECKS)/scan_shift/$(1)/cells.v
+	@python3 -B flow/checks/check_scan_shift.py --liberty $$(CHECK_SCAN_LIBERTY) --netlist $$(CHECK_SCAN_$(1)) \
+	  --report $(CHECKS)/scan_shift/$(1)/chains.txt --bench $(CHECKS)/scan_shift/$(1)/scan_shift_bench.sv
+	@echo "Building the bench"
+	@timeout $$(CHECK_TIME_LIMIT) $$(VERILATE) --binary --timing -j $$(CHECK_THREADS) --top-module scan_shift_bench \
+	  -Mdir $(CHECKS)/scan_shift/$(1)/build -Wno-fatal -Wno-lint -Wno-style \
+	  $(CHECKS)/scan_shift/$(1)/cells.v $$(CHECK_SCAN_MODELS) $$(CHECK_SCAN_NETLISTS_$(1)) \
+	  $(CHECKS)/scan_shift/$(1)/scan_shift_bench.sv > $(CHECKS)/scan_shift/$(1)/build.log 2>&1 \
+	  || { tail -20 $(CHECKS)/scan_shift/$(1)/build.log; exit 1; }
+	@timeout $$(CHECK_TIME_LIMIT) $(CHECKS)/scan_shift/$(1)/build/Vscan_shift_bench > $(CHECKS)/scan_shift/$(1)/shift.log 2>&1; \
+	  $$(call check_log,$(CHECKS)/scan_shift/$(1)/shift.log)
+endef
+$(eval $(call scan_shift_level,lane))
+$(eval $(call scan_shift_level,top))
+
+# Four-state simulation of the top's RTL, and of its final netlist with the
+# lanes' and cell models written from Liberty: no valid or ready output of
+# the top or of a lane is unknown at a clock edge from two cycles after the
+# resets end, idle and with the traffic of one CU. CHECK_RTL_ROOT points
+# the RTL run at a copy of rtl/.
+check-four-state:
+	$(call check_levels,check-four-state,rtl netlist)
+
+CHECK_RTL_ROOT ?= .
+CHECK_FOUR_STATE_RTL = $(addprefix $(CHECK_RTL_ROOT)/,$(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(TOP_RTL) $(LANE_RTL))))
+CHECK_FOUR_STATE_MODELS = tb/macros/ICGx1_ASAP7_75t_L.sv $(CHECK_SCAN_MODELS)
+CHECK_FOUR_STATE_SEED = 1
+
+define four_state_run
+	@printf '%s\n' $(2) flow/checks/four_state_bench.sv > $(CHECKS)/four_state/$(1).f
+	@timeout $(CHECK_TIME_LIMIT) $(SIMULATE) -f $(CHECKS)/four_state/$(1).f --top four_state_bench \
+	  --seed $(CHECK_FOUR_STATE_SEED) > $(CHECKS)/four_state/$(1).log 2>&1; \
+	  status=$$?; grep -E '^(Four-state|Fault)' $(CHECKS)/four_state/$(1).log | head -40; \
+	  echo "$$(grep -c -E '^(ERROR|Error|error)' $(CHECKS)/four_state/$(1).log) error lines in $(CHECKS)/four_state/$(1).log"; \
+	  grep -E '^(ERROR|Error|error)' $(CHECKS)/four_state/$(1).log | head -5; exit $$status
+endef
+
+.PHONY: check-four-state-rtl check-four-state-netlist
+check-four-state-rtl:
+	@echo "Four-state simulation of the RTL"
+	@mkdir -p $(CHECKS)/four_state
+	$(call four_state_run,rtl,$(CHECK_FOUR_STATE_MODELS) $(CHECK_FOUR_STATE_RTL))
+
+check-four-state-netlist:
+	@echo "Four-state simulation of the final netlists"
+	@mkdir -p $(CHECKS)/four_state
+	@python3 -B flow/checks/cell_models.py --liberty $(CHECK_SCAN_LIBERTY) --netlist $(CHECK_SCAN_NETLISTS_top) \
+	  --skip fakeram_256x128 fakeram7_64x256 --output $(CHECKS)/four_state/cells.v
+	$(call four_state_run,netlist,$(CHECKS)/four_state/cells.v $(CHECK_SCAN_MODELS) $(CHECK_SCAN_NETLISTS_top))
+
+# SLVT share of the cells of each level
+CHECK_SLVT_LIMIT = 32
+
+check-slvt:
+	$(call check_levels,check-slvt,lane top)
+
+define slvt_level
+.PHONY: check-slvt-$(1)
+check-slvt-$(1):
+	@mkdir -p $(CHECKS)/slvt
+	@CHECK_LEVEL=$(1) CHECK_DATABASE=$$(CHECK_$(2)_DATABASE) CHECK_SLVT_LIMIT=$$(CHECK_SLVT_LIMIT) \
+	  $$(CHECK_SESSION) flow/checks/check_slvt.tcl > $(CHECKS)/slvt/$(1).log 2>&1; \
+	  $$(call check_log,$(CHECKS)/slvt/$(1).log)
+endef
+$(eval $(call slvt_level,lane,LANE))
+$(eval $(call slvt_level,top,TOP))
+
+# Utilization of the routed lane, cells with taps and macros over the core,
+# and the plain channels between the top's lanes, from their placed boxes
+CHECK_UTILIZATION = 52
+CHECK_UTILIZATION_TOLERANCE = 3
+CHECK_CHANNEL_LIMIT = 12
+
+check-utilization:
+	$(call check_levels,check-utilization,lane top)
+
+.PHONY: check-utilization-lane check-utilization-top
+check-utilization-lane:
+	@mkdir -p $(CHECKS)/utilization
+	@CHECK_DATABASE=$(CHECK_LANE_DATABASE) CHECK_UTILIZATION=$(CHECK_UTILIZATION) \
+	  CHECK_UTILIZATION_TOLERANCE=$(CHECK_UTILIZATION_TOLERANCE) \
+	  $(CHECK_SESSION) flow/checks/check_utilization.tcl > $(CHECKS)/utilization/lane.log 2>&1; \
+	  $(call check_log,$(CHECKS)/utilization/lane.log)
+
+check-utilization-top:
+	@mkdir -p $(CHECKS)/utilization
+	@CHECK_DATABASE=$(CHECK_TOP_DATABASE) CHECK_CHANNEL_LIMIT=$(CHECK_CHANNEL_LIMIT) CHECK_LANE_PATTERN='u_lane*' \
+	  $(CHECK_SESSION) flow/checks/check_channels.tcl > $(CHECKS)/utilization/top.log 2>&1; \
+	  $(call check_log,$(CHECKS)/utilization/top.log)
+
+# Skew and insertion delay of each level's tree at each corner, in the
+# functional mode. At the top, each lane's registers are timed as its clock
+# pin's arrival plus the tree inside it from its timing view. A clock with
+# no buffer, or with a net of more loads than a built tree leaves, fails:
+# the lane's tree leaves at most 53 loads on a net.
+CHECK_TREE_FANOUT = 100
+
+check-clock-tree:
+	$(call check_levels,check-clock-tree,lane top)
+
+define clock_tree_level
+.PHONY: check-clock-tree-$(1)
+check-clock-tree-$(1):
+	@mkdir -p $(CHECKS)/clock_tree
+	@failed=0; \
+	$$(foreach corner,$$(CHECK_CORNERS),\
+	  CHECK_LEVEL=$(1) CHECK_CORNER=$$(corner) CHECK_DATABASE=$$(CHECK_$(2)_DATABASE) CHECK_SPEF=$$(CHECK_$(2)_SPEF) \
+	    CHECK_SDC=$$(CHECK_$(2)_SDC_func) CHECK_RC=$$(CHECK_RC) CHECK_TREE_FANOUT=$$(CHECK_TREE_FANOUT) \
+	    CHECK_MEMORY_PATTERN='fakeram*' CHECK_BLOCK_VIEW=$$(CHECK_LANE_VIEW_DIRECTORY)/axinite_lane_$$(corner).lib \
+	    CHECK_LIBERTY="$$(call check_liberty,$$(corner),$(2)) $(3)" \
+	    $$(CHECK_SESSION) flow/checks/check_clock_tree.tcl > $(CHECKS)/clock_tree/$(1)_$$(corner).log 2>&1 || failed=1; \
+	  grep -v -E '^(read |generated-by|\[INFO|\[WARNING|wrote |  [^ ]+$$$$)' $(CHECKS)/clock_tree/$(1)_$$(corner).log;) \
+	exit $$$$failed
+endef
+$(eval $(call clock_tree_level,lane,LANE,))
+$(eval $(call clock_tree_level,top,TOP,$$(CHECK_LANE_VIEW_DIRECTORY)/axinite_lane_$$(corner).lib))
+
+# Area of the buffers that hold repair added, by the names it gives them,
+# against each level's cell area without taps, fill and macros
+CHECK_HOLD_LIMIT = 5
+CHECK_HOLD_PATTERN = hold*
+
+check-hold-buffers:
+	$(call check_levels,check-hold-buffers,lane top)
+
+define hold_buffers_level
+.PHONY: check-hold-buffers-$(1)
+check-hold-buffers-$(1):
+	@mkdir -p $(CHECKS)/hold_buffers
+	@CHECK_LEVEL=$(1) CHECK_DATABASE=$$(CHECK_$(2)_DATABASE) CHECK_HOLD_LIMIT=$$(CHECK_HOLD_LIMIT) \
+	  CHECK_HOLD_PATTERN='$$(CHECK_HOLD_PATTERN)' \
+	  $$(CHECK_SESSION) flow/checks/check_hold_buffers.tcl > $(CHECKS)/hold_buffers/$(1).log 2>&1; \
+	  $$(call check_log,$(CHECKS)/hold_buffers/$(1).log)
+endef
+$(eval $(call hold_buffers_level,lane,LANE))
+$(eval $(call hold_buffers_level,top,TOP))
+
+# Static drop in the lane's band without M6, with each window memory at the
+# specification's 5 mW, the cells at the timer's power, and the supply at
+# the lane's M6 pins, against the lane's 2.0% share
+CHECK_DROP_LIMIT = 2.0
+CHECK_DROP_CORNER = typical
+CHECK_MEMORY_POWER = 5
+CHECK_BAND_HEIGHT ?= $(shell sed -n 's/^export LANE_BAND_HEIGHT = //p' $(LANE_SETTINGS)/floorplan.mk)
+
+check-band-drop:
+	@mkdir -p $(CHECKS)/band_drop
+	@CHECK_DATABASE=$(CHECK_LANE_DATABASE) CHECK_SPEF=$(CHECK_LANE_SPEF) CHECK_SDC=$(CHECK_LANE_SDC_func) \
+	  CHECK_RC=$(CHECK_RC) CHECK_LIBERTY="$(call check_liberty,$(CHECK_DROP_CORNER),LANE)" \
+	  CHECK_DROP_LIMIT=$(CHECK_DROP_LIMIT) CHECK_BAND_HEIGHT=$(CHECK_BAND_HEIGHT) CHECK_SUPPLY_LAYER=M6 \
+	  CHECK_SUPPLY_NETS="VDD VSS" CHECK_MEMORY_PATTERN='fakeram_256x128' CHECK_MEMORY_POWER=$(CHECK_MEMORY_POWER) \
+	  CHECK_OUTPUT=$(CHECKS)/band_drop $(CHECK_SESSION) flow/checks/check_band_drop.tcl > $(CHECKS)/band_drop/lane.log 2>&1; \
+	  $(call check_log,$(CHECKS)/band_drop/lane.log)
+
+# Flat timing of the top with every lane instance's netlist and parasitics,
+# in both modes at the slow and fast corners, worst paths in the reports.
+# CHECK_FLAT_LEVELS = lane times the lane alone the same way.
+CHECK_FLAT_LEVELS = top
+CHECK_FLAT_MODES = func shift
+CHECK_FLAT_CORNERS = slow fast
+CHECK_FLAT_PATHS = 20
+CHECK_FLAT_lane = CHECK_TOP=axinite_lane CHECK_NETLISTS="$(CHECK_LANE_NETLIST)" CHECK_SPEF=$(CHECK_LANE_SPEF) CHECK_BLOCK_SPEF=""
+CHECK_FLAT_top = CHECK_TOP=axinite_top CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)" CHECK_SPEF=$(CHECK_TOP_SPEF) \
+  CHECK_BLOCK_SPEF="$(foreach lane,u_lane0 u_lane1 u_lane2 u_lane3,$(lane) $(CHECK_LANE_SPEF))"
+
+check-flat-timing:
+	$(call check_levels,check-flat-timing,$(CHECK_FLAT_LEVELS))
+
+define flat_timing_level
+.PHONY: check-flat-timing-$(1)
+check-flat-timing-$(1):
+	@mkdir -p $(CHECKS)/flat_timing
+	@failed=0; \
+	$$(foreach mode,$$(CHECK_FLAT_MODES),$$(foreach corner,$$(CHECK_FLAT_CORNERS),\
+	  $$(CHECK_FLAT_$(1)) CHECK_MODE=$$(mode) CHECK_CORNER=$$(corner) CHECK_SDC=$$(CHECK_$(2)_SDC_$$(mode)) \
+	    CHECK_LIBERTY="$$(call check_liberty,$$(corner),$(2))" CHECK_LEF="$$(CHECK_LEF)" CHECK_RC=$$(CHECK_RC) \
+	    CHECK_PATHS=$$(CHECK_FLAT_PATHS) CHECK_REPORT=$(CHECKS)/flat_timing/$(1)_$$(mode)_$$(corner).txt \
+	    $$(CHECK_SESSION) flow/checks/check_flat_timing.tcl > $(CHECKS)/flat_timing/$(1)_$$(mode)_$$(corner).log 2>&1 \
+	    || failed=1; \
+	  grep -v -E '^(read |generated-by|\[INFO|\[WARNING|wrote |  [^ ]+$$$$)' $(CHECKS)/flat_timing/$(1)_$$(mode)_$$(corner).log;)) \
+	exit $$$$failed
+endef
+$(eval $(call flat_timing_level,lane,LANE))
+$(eval $(call flat_timing_level,top,TOP))

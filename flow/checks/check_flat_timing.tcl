@@ -1,0 +1,65 @@
+# Flat timing across the hierarchy
+
+set top $::env(CHECK_TOP)
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set report $::env(CHECK_REPORT)
+set paths $::env(CHECK_PATHS)
+puts "Timing $top flat in mode $mode at corner $corner"
+
+# Every level's final netlist, linked from the top
+foreach file $::env(CHECK_LEF) {
+  read_lef $file
+}
+foreach file $::env(CHECK_LIBERTY) {
+  read_liberty $file
+}
+foreach file $::env(CHECK_NETLISTS) {
+  if {![file exists $file]} {
+    utl::error FLW 361 "No netlist: $file does not exist."
+  }
+  read_verilog $file
+}
+link_design -hier $top
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+source $::env(CHECK_RC)
+
+# The top's parasitics, and each block instance's own
+foreach {path file} [list "" $::env(CHECK_SPEF) {*}$::env(CHECK_BLOCK_SPEF)] {
+  if {![file exists $file]} {
+    utl::error FLW 362 "No parasitics: $file does not exist."
+  }
+  if {$path eq ""} {
+    read_spef $file
+  } else {
+    read_spef -path $path $file
+  }
+}
+set_propagated_clock [all_clocks]
+
+# Nets with loads that no file annotates
+set missing [with_output_to_variable output {report_parasitic_annotation}]
+puts $output
+
+# Worst paths of each check to the report
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set out [open $report w]
+puts $out "Flat timing of $top, mode $mode, corner $corner"
+puts $out [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+  $setup [total_negative_slack -max] $hold [total_negative_slack -min]]
+close $out
+report_checks -path_delay max -group_path_count $paths -format end -digits 1 >> $report
+report_checks -path_delay min -group_path_count $paths -format end -digits 1 >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
+
+puts [format "%s, mode %s, corner %s: setup WNS %.1f ps, hold WNS %.1f ps; paths in %s" \
+  $top $mode $corner $setup $hold $report]
+if {$setup < 0 || $hold < 0} {
+  utl::error FLW 363 [format "Fault: negative slack in mode %s at corner %s: setup %.1f ps, hold %.1f ps" \
+    $mode $corner $setup $hold]
+}
+puts "Flat timing passes in mode $mode at corner $corner"
