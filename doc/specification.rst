@@ -410,7 +410,8 @@ Scan
 Full scan with clock gating. Flops are swapped for scan flops after the
 floorplan and stitched by placement. Chains never mix clock domains, and no
 chain ends on a synchronizer's first stage. ``test_mode`` holds every clock
-gate open and takes the reset synchronizers out of the shift path. The lane
+gate open and lets each reset input gate its synchronizer's output directly,
+so that scan controls the resets at once. The lane
 has 4 chains; the top has 3 in ``core_clk`` and 1 in ``ref_clk``, and brings
 the lanes' 16 out to its ports: ``scan_in[4n+3:4n]`` and
 ``scan_out[4n+3:4n]`` for lane n, bits 18:16 for the top's ``core_clk``

@@ -21,7 +21,9 @@ module reset_sync (
     end
   end
 
-  // bypass the stages in test mode so that scan controls the reset
-  assign reset_out_n = test_mode ? reset_in_n : second_stage;
+  // Let the reset input through in test mode, so that scan controls the
+  // reset. Written as an AND rather than a mux, whose glitch-free form keeps
+  // the raw reset in the functional cone even with test_mode held at 0.
+  assign reset_out_n = second_stage && (reset_in_n || !test_mode);
 
 endmodule
