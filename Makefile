@@ -562,9 +562,12 @@ endef
 $(eval $(call hold_buffers_level,lane,LANE))
 $(eval $(call hold_buffers_level,top,TOP))
 
-# Static drop in the lane's band without M6, with each window memory at the
-# specification's 5 mW, the cells at the timer's power, and the supply at
-# the lane's M6 pins, against the lane's 2.0% share
+# Static drop in the lane's band without M6, with each window memory at its
+# Liberty power plus the specification's 5 mW, the cells at the workload's
+# power (each instance's from the lane's last sign-off run when its table
+# is given, else scaled to the workload's total), and the supply at the
+# lane's M6 pins, against the lane's 2.0% share
+CHECK_POWER_TABLE ?=
 CHECK_DROP_LIMIT = 2.0
 CHECK_DROP_CORNER = typical
 CHECK_MEMORY_POWER = 5
@@ -576,7 +579,7 @@ check-band-drop:
 	  CHECK_RC=$(CHECK_RC) CHECK_LIBERTY="$(call check_liberty,$(CHECK_DROP_CORNER),LANE)" \
 	  CHECK_DROP_LIMIT=$(CHECK_DROP_LIMIT) CHECK_BAND_HEIGHT=$(CHECK_BAND_HEIGHT) CHECK_SUPPLY_LAYER=M6 \
 	  CHECK_SUPPLY_NETS="VDD VSS" CHECK_MEMORY_PATTERN='fakeram_256x128' CHECK_MEMORY_POWER=$(CHECK_MEMORY_POWER) \
-	  CHECK_OUTPUT=$(CHECKS)/band_drop $(CHECK_SESSION) flow/checks/check_band_drop.tcl > $(CHECKS)/band_drop/lane.log 2>&1; \
+	  CHECK_POWER_TABLE=$(CHECK_POWER_TABLE) CHECK_OUTPUT=$(CHECKS)/band_drop $(CHECK_SESSION) flow/checks/check_band_drop.tcl > $(CHECKS)/band_drop/lane.log 2>&1; \
 	  $(call check_log,$(CHECKS)/band_drop/lane.log)
 
 # Flat timing of the top with every lane instance's netlist and parasitics,
