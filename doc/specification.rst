@@ -101,8 +101,8 @@ Start latency
 From the edge that accepts a CU's last input beat, the CU's first subblock is
 issued after exactly 24 cycles when the unit is idle. The time is spent
 writing the beat, deciding the start, reading both candidates from the model
-memory, checking the validity of the first round's hypotheses and filling the
-spine. The sequencer waits out any cycles that are not needed.
+memory, and six register stages of per-CU setup in the motion field, which
+form the window margins and the first round's validity. The sequencer waits out any cycles that are not needed.
 
 Lane partition
 --------------
@@ -348,9 +348,13 @@ Best cost
 The best-cost register is replicated: one copy stands in the spine beside each
 lane's ``best_cost`` pins, every copy loads the same next value on the same
 edge, and synthesis keeps the copies. Cost select registers the
-lambda-adjusted costs before its compare, so the update path is one compare
-and select plus up to 300 um of wire to the farthest copy. The path from each
-copy to its lane's abort flop is short and one cycle.
+lambda-adjusted costs, each with its SATD beside it, at I + 26 and the
+compares of the round at I + 27, so the update path at I + 28 is a select
+plus up to 300 um of wire to the farthest copy. Its budget is the period less
+the select (about 100 ps), the register's clock-to-output and setup and the
+uncertainty, about 550 ps of wire and buffering; the first placement read
++80.5 ps on it. The path from each copy to its lane's abort flop is short and
+one cycle.
 
 The copies are forced to all ones on the edge that issues the first subblock
 of a CU. The costs of the previous CU's last round are compared in a separate
