@@ -352,9 +352,9 @@ lambda-adjusted costs, each with its SATD beside it, at I + 26 and the
 compares of the round at I + 27, so the update path at I + 28 is a select
 plus up to 300 um of wire to the farthest copy. Its budget is the period less
 the select (about 100 ps), the register's clock-to-output and setup and the
-uncertainty, about 550 ps of wire and buffering; the first placement read
-+80.5 ps on it. The path from each copy to its lane's abort flop is short and
-one cycle.
+uncertainty (about 60, 30 and 25 ps), which leaves about 600 ps for wire
+and buffering. The first placement read +80.5 ps on it. The path from each
+copy to its lane's abort flop is short and one cycle.
 
 The copies are forced to all ones on the edge that issues the first subblock
 of a CU. The costs of the previous CU's last round are compared in a separate
