@@ -44,6 +44,8 @@ module reference_fifo (
   logic       clear_release;
   logic       clear_again;
   logic       acknowledge_core;
+  logic       core_reset_return_n;
+  logic       clear_force;
   logic       read_reset;
   logic       read_clear;
   logic [3:0] read_pointer;
@@ -64,6 +66,13 @@ module reference_fifo (
     .clk      (core_clk),
     .data_in  (clear_acknowledge),
     .data_out (acknowledge_core)
+  );
+
+  // core reset returned from the write side
+  sync_cell u_core_reset_return_sync (
+    .clk      (core_clk),
+    .data_in  (core_reset_ref_n),
+    .data_out (core_reset_return_n)
   );
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_pointer_sync
@@ -145,8 +154,17 @@ module reference_fifo (
 
   // A reset that arrives while the request is down waits for the old
   // acknowledge to fall, so that the next request never takes a stale one.
+  // The core reset also forces the request, the reset state of these
+  // registers, but only once it has come back from the write side. Its path
+  // matches that of a dropped request to the acknowledge, so an old
+  // acknowledge has fallen by then.
+  assign clear_force = !core_reset_n && !core_reset_return_n;
+
   always_ff @(posedge core_clk) begin
-    if (clear_release) begin
+    if (clear_force) begin
+      clear_request <= 1'b1;
+      clear_wait <= 1'b0;
+    end else if (clear_release) begin
       if (!acknowledge_core) begin
         clear_request <= read_reset || clear_again;
         clear_wait <= 1'b0;
@@ -161,7 +179,7 @@ module reference_fifo (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!clear_release)
+    if (clear_force || !clear_release)
       clear_again <= 1'b0;
     else if (read_reset)
       clear_again <= 1'b1;
