@@ -39,3 +39,31 @@ scheme = "reset"
 from = ["core_rst_n", "ref_rst_n"]
 modes = ["func"]
 reason = "each reset enters its own domain through a reset synchronizer"
+
+# In shift mode test_mode lets each reset input gate its synchronizer's
+# output, so the scan controls the resets directly
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ref_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reference_fifo.write_gray", "u_reference_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reference_fifo.clear_request", "u_reference_fifo.u_clear_request_sync.second_stage"]
+reason = "FIFO clear request and its acknowledge, four-phase handshake levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage", "u_ref_reset_sync.second_stage", "u_core_reset_to_ref.second_stage"]
+reason = "each synchronized reset enters the other clock domain as a level through a two-stage synchronizer, so that it asserts and releases on that domain's edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reference_fifo.g_entry[*].entry_data"]
+reason = "FIFO storage words, read only at entries that the synchronized write pointer shows as written"
