@@ -406,6 +406,15 @@ pointer jumps while the other side reads it:
 The write pointer is reset only by this handshake and not by ``ref_rst_n``
 directly, so it never changes while the read side is live.
 
+The handshake's own registers come out of ``core_rst_n`` in the request
+state. The write side's copy of the core reset returns to ``core_clk``
+through a ``sync_cell``, and only once it arrives does the core reset force
+the request, because by then any acknowledge that was high when the reset
+arrived has fallen. In four-state simulation from power-up, ``core_rst_n``
+asserted alone must therefore last at least 6 ns before the handshake is
+known; in hardware the 4-cycle minimum suffices, since the handshake
+converges from any state while either reset is asserted.
+
 The lane resynchronizes the top's core reset with its own ``reset_sync``.
 
 Scan
