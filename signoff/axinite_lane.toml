@@ -27,6 +27,11 @@ load_ff = 10
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
+# The bench is the top's, whose memories need their model too
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/lane_func.sdc"]
@@ -46,3 +51,18 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the top's synchronized core reset, synchronized again in the lane"
+
+# The lane alone, with the exact abort timing and partial sums that the top cannot see
+[[extra_bench]]
+top = "lane_tb"
+files = ["model/axinite_model.sv", "tb/axinite_stimulus.sv", "tb/lane_tb.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=reset"]
+
+# In shift mode test_mode takes the reset synchronizer out of the path, so
+# the scan controls the reset directly
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan shift"
+

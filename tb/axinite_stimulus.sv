@@ -278,9 +278,10 @@ package axinite_stimulus;
     endfunction
 
     // Flat window with a textured corner, so that hypotheses differ only in their last
-    // subblocks and the one before the winner in its lane stops on the wanted subblock
+    // subblocks and the one before the winner in its lane stops on the wanted subblock.
+    // A wanted winner below 4 leaves the winner to chance.
     static function cu_plan abort_plan(random_stream random, bit [7:0] tag, int wanted_crossing,
-                                       configuration settings, output int winner);
+                                       configuration settings, int wanted_winner, output int winner);
       cu_plan plan;
       coding_unit unit;
       logic [63:0] result;
@@ -319,6 +320,8 @@ package axinite_stimulus;
           else
             settings.distance[k] = random.between(4, 64);
         winner = random.between(4, 31);
+        if (wanted_winner >= 4)
+          winner = wanted_winner;
         if (!hypothesis_original(plan, settings, winner, 0, random))
           continue;
         unit = plan_unit(plan, settings);
@@ -329,6 +332,78 @@ package axinite_stimulus;
           return plan;
       end
       return null;
+    endfunction
+
+    // Candidate with large control-point differences around a translation
+    static function candidate spread_candidate(bit six_parameter, int mvx, int mvy, int ax, int ay, int bx,
+                                               int by);
+      candidate cand;
+      cand = new();
+      cand.six_parameter = six_parameter;
+      cand.mv[0] = mvx;
+      cand.mv[1] = mvy;
+      cand.mv[2] = mvx + ax;
+      cand.mv[3] = mvy + ay;
+      cand.mv[4] = mvx + bx;
+      cand.mv[5] = mvy + by;
+      return cand;
+    endfunction
+
+    // Least and greatest patch origins of a candidate over its 16 subblocks, without offset
+    static function void patch_extremes(candidate cand, int window_dx, int window_dy, output int low_x,
+                                        output int high_x, output int low_y, output int high_y);
+      int px;
+      int py;
+      int fx;
+      int fy;
+      low_x = 1 << 30;
+      high_x = -(1 << 30);
+      low_y = 1 << 30;
+      high_y = -(1 << 30);
+      for (int j = 0; j < 4; j++) begin
+        for (int i = 0; i < 4; i++) begin
+          void'(arithmetic::subblock_patch(cand, 0, 0, window_dx, window_dy, i, j, px, py, fx, fy));
+          if (px < low_x)
+            low_x = px;
+          if (px > high_x)
+            high_x = px;
+          if (py < low_y)
+            low_y = py;
+          if (py > high_y)
+            high_y = py;
+        end
+      end
+    endfunction
+
+    // Move a candidate by whole samples so that one extreme of its patch origins lands on a
+    // window position. Place codes: 0 least origin at 0, 1 greatest at 39, 2 least at -1,
+    // 3 greatest at 40, 4 centred.
+    static function void place_extreme(candidate cand, int window_dx, int window_dy, int place_x, int place_y);
+      int low_x;
+      int high_x;
+      int low_y;
+      int high_y;
+      int shift_x;
+      int shift_y;
+      patch_extremes(cand, window_dx, window_dy, low_x, high_x, low_y, high_y);
+      case (place_x)
+        0: shift_x = -low_x;
+        1: shift_x = PATCH_LIMIT - high_x;
+        2: shift_x = -1 - low_x;
+        3: shift_x = PATCH_LIMIT + 1 - high_x;
+        default: shift_x = (PATCH_LIMIT - high_x - low_x) / 2;
+      endcase
+      case (place_y)
+        0: shift_y = -low_y;
+        1: shift_y = PATCH_LIMIT - high_y;
+        2: shift_y = -1 - low_y;
+        3: shift_y = PATCH_LIMIT + 1 - high_y;
+        default: shift_y = (PATCH_LIMIT - high_y - low_y) / 2;
+      endcase
+      for (int m = 0; m < 6; m += 2) begin
+        cand.mv[m] += 16 * shift_x;
+        cand.mv[m + 1] += 16 * shift_y;
+      end
     endfunction
 
     // Random configuration packet

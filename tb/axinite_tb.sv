@@ -1225,7 +1225,7 @@ module axinite_tb;
     configuration settings;
     logic [63:0] result;
     int attempts;
-    watchdog_limit = 30000;
+    watchdog_limit = 40000;
     candidate_stall = 10;
     original_stall = 10;
     reference_stall = 10;
@@ -1283,37 +1283,153 @@ module axinite_tb;
     wait_idle(14000);
     if (find_result(plans[0].tag) >= 0 && result_values[find_result(plans[0].tag)][53:48] != 6'd63)
       $display("note: CU %02h did not pick hypothesis 63", plans[0].tag);
+    run_config_defaults();
   endtask
 
-  // Stop hypotheses late before the winner
+  // Fill every configuration slot with partial enables, reset, and check that CUs without a
+  // configuration packet use the defaults of the interface
+  task automatic run_config_defaults();
+    logic [127:0] partial [5];
+    configuration defaults;
+    cu_plan plan;
+    int winners [2];
+    longint start;
+    $display("phase: partial enables in every configuration slot, core_rst_n, then CUs without configuration packets");
+    for (int n = 0; n < 5; n++) begin
+      partial[n] = settings_packet(2000 + 300 * n, 8'h01 << n, 4'b0001 << (n % 2), 40 + n, 3, 7, 100);
+      push_candidate(partial[n]);
+    end
+    start = core_edge;
+    while ((candidate_beats.size() > 0 || candidate_valid) && core_edge - start < 200)
+      core_step(1);
+    if (candidate_beats.size() > 0 || candidate_valid)
+      report_error("configuration packets not accepted");
+    core_step(10);
+    pulse_core_reset(core_reset_minimum());
+    core_step(2);
+
+    // Winners use a direction and a distance that every slot had disabled
+    defaults = new();
+    winners = '{4 * 6 + 3, 32 + 4 * 7 + 2};
+    for (int n = 0; n < 2; n++) begin
+      logic [63:0] expected;
+      bit distinct;
+      int attempts;
+      attempts = 0;
+      do begin
+        plan = new_plan(n == 1);
+        attempts++;
+        distinct = scene::hypothesis_original(plan, defaults, winners[n], 0, random);
+        expected = arithmetic::evaluate(scene::plan_unit(plan, defaults), plan.window);
+        distinct = distinct && (expected[53:48] == 6'(winners[n]));
+        // the result must change if any slot kept its partial distance enables
+        for (int m = 0; m < 5; m++) begin
+          configuration stale;
+          stale = new();
+          stale.distance_enable = partial[m][103:100];
+          if (arithmetic::evaluate(scene::plan_unit(plan, stale), plan.window) == expected)
+            distinct = 0;
+        end
+      end while (!distinct && attempts < 40);
+      if (!distinct)
+        report_error($sformatf("no scene picks hypothesis %0d only under the default configuration", winners[n]));
+      $display("CU %02h: defaults pick hypothesis %0d (rate %0d, lambda 0)", plan.tag, expected[53:48],
+               arithmetic::rate(winners[n]));
+      submit(plan);
+    end
+    wait_idle(6000);
+
+    // Each packet takes the next slot, so four of them use every slot once
+    $display("phase: in each slot, a configuration that disables the distance of the best hypothesis");
+    for (int n = 0; n < 4; n++) begin
+      bit [3:0] enables [4];
+      logic [127:0] packet;
+      configuration chosen;
+      configuration ignoring;
+      logic [63:0] expected;
+      logic [63:0] wrong;
+      bit distinct;
+      int attempts;
+      int winner;
+      int lambda;
+      enables = '{4'b0101, 4'b1010, 4'b0110, 4'b1001};
+      lambda = random.between(0, 20);
+      packet = settings_packet(lambda, 8'hFF, enables[n], 4, 8, 16, 32);
+      chosen = settings_of(packet);
+      ignoring = settings_of(packet);
+      ignoring.distance_enable = 4'hF;
+      attempts = 0;
+      do begin
+        int k;
+        k = random.below(4);
+        while (enables[n][k])
+          k = (k + 1) % 4;
+        winner = 4 * random.below(8) + k;
+        plan = new_plan(0);
+        attempts++;
+        distinct = scene::hypothesis_original(plan, ignoring, winner, 0, random);
+        expected = arithmetic::evaluate(scene::plan_unit(plan, chosen), plan.window);
+        wrong = arithmetic::evaluate(scene::plan_unit(plan, ignoring), plan.window);
+        distinct = distinct && (wrong[53:48] == 6'(winner)) && (expected != wrong);
+      end while (!distinct && attempts < 40);
+      if (!distinct)
+        report_error($sformatf("no scene in which distance enables %b change the result", enables[n]));
+      $display("CU %02h: distance enables %b, hypothesis %0d would win if they were ignored, %0d wins", plan.tag,
+               enables[n], winner, expected[53:48]);
+      plan.leading.push_back(packet);
+      submit(plan);
+    end
+    wait_idle(8000);
+  endtask
+
+  // Stop hypotheses late before the winner. After three CUs with a winner left to chance,
+  // each lane gets a winner in an even and in an odd round from 2 on, so that the hypothesis
+  // that stops before it in the same lane has each parity.
   task automatic run_abort();
-    watchdog_limit = 12000;
+    watchdog_limit = 30000;
     result_force_high = 1;
     initial_reset(20.0);
-    for (int variant = 0; variant < 3; variant++) begin
+    for (int variant = 0; variant < 11; variant++) begin
       configuration settings;
       cu_plan plan;
       int winner;
       int wanted;
+      int wanted_winner;
       wanted = (variant == 0) ? 14 : 15;
+      wanted_winner = -1;
       settings = new();
       settings.lambda = 0;
       if (variant == 2)
         settings.lambda = random.between(1, 3);
-      plan = scene::abort_plan(random, next_tag, wanted, settings, winner);
+      if (variant >= 3) begin
+        int lane;
+        int round;
+        lane = (variant - 3) % 4;
+        if ((variant - 3) / 4 == 0)
+          round = 2 * random.between(1, 3);
+        else
+          round = 2 * random.between(1, 3) + 1;
+        wanted_winner = 4 * round + lane;
+        wanted = (variant % 2 == 0) ? 14 : 15;
+      end
+      plan = scene::abort_plan(random, next_tag, wanted, settings, wanted_winner, winner);
+      if (plan == null && wanted_winner >= 4) begin
+        wanted = 29 - wanted;
+        plan = scene::abort_plan(random, next_tag, wanted, settings, wanted_winner, winner);
+      end
       if (plan == null) begin
-        report_error($sformatf("no scene stops on subblock %0d", wanted));
+        report_error($sformatf("no scene stops on subblock %0d before hypothesis %0d", wanted, wanted_winner));
       end else begin
         next_tag++;
         plan.leading.push_back(arithmetic::configuration_packet(settings.lambda, settings.direction_enable,
                                                                 settings.distance_enable, settings.distance));
-        $display("CU %02h: hypothesis %0d reaches the best cost on subblock %0d, hypothesis %0d wins in the next round",
-                 plan.tag, winner - 4, wanted, winner);
+        $display("CU %02h: hypothesis %0d reaches the best cost on subblock %0d, hypothesis %0d wins in the next round (lane %0d, round %0d)",
+                 plan.tag, winner - 4, wanted, winner, winner % 4, winner / 4);
         submit(plan);
       end
     end
     submit(new_plan(1));
-    wait_idle(8000);
+    wait_idle(20000);
   endtask
 
   // Starve streams in mid-CU
@@ -1419,7 +1535,7 @@ module axinite_tb;
     cu_plan plan;
     configuration settings;
     logic [63:0] result;
-    watchdog_limit = 20000;
+    watchdog_limit = 45000;
     candidate_stall = 5;
     original_stall = 5;
     reference_stall = 5;
@@ -1475,6 +1591,76 @@ module axinite_tb;
     void'(scene::hypothesis_original(plan, settings_of(settings_packet(3, 8'hFF, 4'hF, 4, 8, 16, 32)), 6, 4, random));
     submit(plan);
     wait_idle(12000);
+    run_spread_edges();
+  endtask
+
+  // Candidates whose subblock vectors spread widely, with an extreme patch origin at a window
+  // edge. On a flat window every evaluated hypothesis has the same SATD, so the result names
+  // the first valid hypothesis. Candidate 0 of each CU is invalid in every hypothesis, so that
+  // a hypothesis wrongly taken as valid either wins or clears the result's valid bit.
+  task automatic run_spread_edges();
+    int shape [12][5];
+    int place [11][6];
+    int distances [11][4];
+    bit has_valid [11];
+    $display("phase: wide control-point spreads at the window edges, both models");
+    // model, ax, ay, bx, by (1/16 sample)
+    shape = '{'{1, 1100, 40, 60, -30}, '{1, -1400, 20, -40, 30}, '{1, 30, -50, 100, 1150}, '{0, 1000, 0, 0, 0},
+              '{0, 0, 1200, 0, 0}, '{0, 250, -300, 0, 0}, '{1, 560, 20, -20, 560}, '{1, 2000, 0, 0, 0},
+              '{0, -700, 100, 0, 0}, '{1, 0, 0, 0, -1900}, '{0, -200, -420, 0, 0}, '{1, 300, -380, 380, 300}};
+    // shape and place in x and y of candidate 0, then of candidate 1 (-1 for a one-candidate CU)
+    place = '{'{0, 0, 4, 5, 1, 4}, '{0, 1, 4, 6, 0, 0}, '{7, 0, 4, 6, 1, 1}, '{2, 4, 0, 5, 4, 1},
+              '{9, 4, 1, 5, 3, 4}, '{3, 0, 0, 8, 2, 0}, '{4, 1, 1, 10, 1, 1}, '{1, 0, 4, 8, 1, 2},
+              '{3, 1, 1, -1, 0, 0}, '{7, 1, 4, -1, 0, 0}, '{11, 0, 0, 9, 4, 0}};
+    distances = '{'{1, 15, 16, 17}, '{16, 1, 32, 2}, '{0, 16, 8, 3}, '{1, 16, 31, 33}, '{16, 32, 4, 48},
+                  '{1, 16, 2, 17}, '{4, 8, 16, 32}, '{16, 15, 17, 1}, '{0, 1, 2, 3}, '{16, 32, 48, 64},
+                  '{1, 2, 4, 8}};
+    has_valid = '{1, 1, 1, 1, 0, 0, 1, 0, 0, 0, 0};
+    for (int n = 0; n < 11; n++) begin
+      cu_plan plan;
+      coding_unit unit;
+      logic [127:0] packet;
+      int level;
+      int valid_count [2];
+      plan = new_plan(place[n][3] >= 0);
+      plan.window_dx = -16;
+      plan.window_dy = -16;
+      level = random.between(900, 1023);
+      scene::flat_window(plan.window, level);
+      for (int r = 0; r < 16; r++)
+        for (int c = 0; c < 16; c++)
+          plan.original[r][c] = 10'(random.between(0, 8));
+      for (int c = 0; c < 2; c++) begin
+        int k;
+        k = place[n][3 * c];
+        if (k < 0) begin
+          plan.candidate_list[c] = plan.candidate_list[0];
+        end else begin
+          // fixed sub-sample offsets, the same in every simulator
+          plan.candidate_list[c] = scene::spread_candidate(shape[k][0], (7 * n + 3 * c) % 31 - 15,
+                                                           (11 * n + 5 * c) % 31 - 15, shape[k][1], shape[k][2],
+                                                           shape[k][3], shape[k][4]);
+          scene::place_extreme(plan.candidate_list[c], plan.window_dx, plan.window_dy, place[n][3 * c + 1],
+                               place[n][3 * c + 2]);
+        end
+      end
+      packet = settings_packet(0, 8'hFF, 4'hF, distances[n][0], distances[n][1], distances[n][2], distances[n][3]);
+      plan.leading.push_back(packet);
+      unit = scene::plan_unit(plan, settings_of(packet));
+      valid_count = '{0, 0};
+      for (int h = 0; h < unit.hypotheses(); h++)
+        if (arithmetic::hypothesis_valid(unit, h))
+          valid_count[h / 32]++;
+      $display("CU %02h: candidate 0 shape %0d place %0d %0d, candidate 1 shape %0d place %0d %0d: %0d and %0d valid hypotheses",
+               plan.tag, place[n][0], place[n][1], place[n][2], place[n][3], place[n][4], place[n][5],
+               valid_count[0], valid_count[1]);
+      if (valid_count[0] != 0)
+        report_error($sformatf("CU %02h: candidate 0 was meant to leave the window in every hypothesis", plan.tag));
+      if (has_valid[n] && valid_count[1] == 0)
+        report_error($sformatf("CU %02h: candidate 1 was meant to have a valid hypothesis", plan.tag));
+      submit(plan);
+    end
+    wait_idle(30000);
   endtask
 
   // Run the selected test
