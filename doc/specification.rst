@@ -199,7 +199,15 @@ valid with ``subblock_valid``.
 
 A fill writes word ``fill_word`` of buffer ``fill_buffer``. The top never
 writes the buffer that the lane is reading; if it did, the written word would
-be stored and the read data would be undefined.
+be stored and the read data would be undefined. The top issues no subblock
+within 10 cycles after the last fill of its buffer (a CU starts 24 cycles
+after its last input at the earliest), and fills no buffer within 12 cycles
+after the last subblock that reads it (the buffer is released when its CU
+closes, 28 cycles after the last issue). A reset of the lane does not clear
+the window memories; the top loads a new window after any core reset. The
+first subblock that the lane takes after its reset is the one at the third
+edge after ``core_rst_n`` rises at its port, since the lane's own
+synchronizer releases after two edges.
 
 The lane adds each subblock's SATD to the hypothesis's sum 20 edges after its
 input register took the subblock, and at the next edge sets the hypothesis's
