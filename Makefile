@@ -322,9 +322,9 @@ ci: ci-function ci-lane ci-top
 
 ci-function:
 	@echo "Sign-off function checks of the lane"
-	signoff run signoff/axinite_lane.toml --only lock,design,bench,mutants --out build/ci/axinite_lane
+	signoff run signoff/axinite_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/axinite_lane
 	@echo "Sign-off function checks of the top"
-	signoff run signoff/axinite_top.toml --only lock,design,bench,mutants --out build/ci/axinite_top
+	signoff run signoff/axinite_top.toml --only lock,design,bench,coverage,mutants --out build/ci/axinite_top
 
 ci-lane: lane-place lane-check-floorplan lane-equivalence lane-early
 
@@ -612,3 +612,20 @@ check-flat-timing-$(1):
 endef
 $(eval $(call flat_timing_level,lane,LANE))
 $(eval $(call flat_timing_level,top,TOP))
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Every level from the sources to GDS, the sign-off command on each, lane
+# first since the top's levels check reads the lane's verdict, and then the
+# project's own checks. Each run takes many minutes and most of the memory,
+# so they run one after the other.
+.PHONY: signoff signoff-lane signoff-top
+signoff: signoff-lane signoff-top checks
+
+signoff-lane: lane-gds lane-views lane-clock-slew
+	signoff run signoff/axinite_lane.toml --out build/signoff/axinite_lane
+
+signoff-top: top-gds top-clock-slew signoff-lane
+	signoff run signoff/axinite_top.toml --out build/signoff/axinite_top
