@@ -38,6 +38,13 @@ Levels and names
 The four lanes are one hardened partition, placed four times. The top holds
 the front end, the spine and the four lane instances.
 
+The plan estimated 26,000 cells a lane and 14,000 of the top's own. The RTL
+synthesizes to about 13,000 cells a lane (13,059 in the project's synthesis
+of the routed lane) and about 17,000 at the top (17,003 after the engine's
+setup pipeline and the FIFO handshake's reset), so the planned size is
+corrected to about 13,000 a lane, 17,000 at the top and 69,000 in all, plus
+taps, clock tree and repair buffers. Neither level was padded or cut.
+
 Data flow
 ---------
 
