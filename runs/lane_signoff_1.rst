@@ -30,12 +30,22 @@ record, and the recorded figures in ``signoff.csv``. The main ones:
      - 15,676 um2 and 15,393 um2
    * - Power on the workload
      - 38.4 mW
-   * - Static IR drop
-     - within the 2.0% limit (0.46% in ``lane_route_2``'s partial run)
+   * - Utilization
+     - 51.9%
+   * - Static IR drop (sign-off's model)
+     - 0.40% (2.77 mV), limit 2.0%
+   * - Clock latency, skew, port skew
+     - 202.5 ps, 11.3 ps, 4.3 ps
+   * - Clock slew at TT
+     - 38.8 ps
    * - Coverage, design's own bench
      - 99.0% of lines, 97.8% of branches
    * - Mutants
      - 29 of 30 and 19 of 20
+
+Sign-off ties each memory's supply rails to one node, so its IR figure is
+the logic's drop alone; the project's band check, which spreads each
+memory's current over its rails, reads 1.41% in the band.
 
 The notes that matter for later work: paths that touch the window memories
 rest on their typical-only views and are estimates; 80 of 6,746 compare
