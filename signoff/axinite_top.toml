@@ -6,6 +6,77 @@ synth = "build/top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# Budgets of the ports that the specification's limits leave to the
+# implementation. The stream budgets of the locked limits hold in shift mode
+# too, the scan ports take the west edge's 300 ps, and the static test
+# controls, the resets and the clocks take none.
+[[timing.port]]
+name = "candidate_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "original_*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "reference_*"
+modes = ["shift"]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.620]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.300]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+# Reserved bits of the candidate packet, which the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["candidate_data[124]", "candidate_data[96]", "candidate_data[97]", "candidate_data[98]", "candidate_data[99]"]
+reason = "reserved bits of the candidate packet, ignored by the interface"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
