@@ -473,7 +473,7 @@ SATD and cost
 With original samples O[r][c] of the subblock (rows 4j + r, columns 4i + c of
 the CU), D = O - P, and M the 4x4 Hadamard matrix with rows (1, 1, 1, 1),
 (1, -1, 1, -1), (1, 1, -1, -1) and (1, -1, -1, 1), T = M D M. The subblock's
-SATD is (sum of |T[r][c]| + 1) >> 1, and a hypothesis's SATD is the sum over
+SATD is (sum of abs(T[r][c]) + 1) >> 1, and a hypothesis's SATD is the sum over
 its 16 subblocks.
 
 The rate of hypothesis (c, d, k) is c + 3 + min(k + 1, 3) and its cost is

@@ -1,14 +1,15 @@
 Runs
 ====
 
-Each row is one run that decided something. Times are in ps at SS with 5%
-OCV and 25 ps setup uncertainty; hold is with ideal clocks until a clock tree
-is built. Overflow is global-route edges over capacity. Area is standard-cell
-area with taps, memories excluded.
+Each row is one run that decided something. Slack is in ps, at SS with 5%
+OCV and 25 ps setup uncertainty for WNS and TNS, and the worst corner for
+hold; hold is with ideal clocks until a clock tree is built. Overflow is
+global-route edges over capacity, DRC the router's or sign-off's markers,
+and area the standard-cell area with taps, memories excluded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 12 8 9 7 8 8 10 14
+   :widths: 14 7 13 9 8 7 8 9 9 16
 
    * - Run
      - Level
@@ -60,6 +61,36 @@ area with taps, memories excluded.
      -
      - 2,319
      - RTL 1f3c73d, flow 942e02d
+   * - ``lane_route_1``
+     - lane
+     - sign-off
+     - +34.1
+     - 0
+     - +10.9
+     - 35 edges
+     - 0
+     - 2,412
+     - b25d53d
+   * - ``lane_route_2``
+     - lane
+     - GDS and views
+     - +33.0
+     - 0
+     - +12.2
+     -
+     - 0
+     - 2,399
+     - 6d40ee4
+   * - ``lane_signoff_1``
+     - lane
+     - SIGNOFF PASS
+     - +39.1
+     - 0
+     - +10.9
+     -
+     - 0
+     - 2,310 (no taps)
+     - fc273f6, benches 34f1a8d
    * - ``top_place_1``
      - top
      - detailed placement
@@ -76,10 +107,20 @@ area with taps, memories excluded.
      - +1.0 (func)
      - 0
      - +14.3
-     - 12
+     - 12 edges
      -
      - 3,500
      - 30d8698, lane views of 942e02d
+   * - ``top_signoff_1``
+     - top
+     - sign-off, FAIL
+     - +61.0
+     - 0
+     - +7.9
+     -
+     - 2,523 markers
+     - 3,818 (no taps)
+     - RTL 0c82a69, top flow uncommitted
    * - ``bench_1``
      - top
      - RTL simulation
@@ -92,7 +133,7 @@ area with taps, memories excluded.
      - 804f918, bench f6b4ef6
    * - ``mutants_top_1``
      - top
-     - sign-off coverage and mutants
+     - coverage and mutants
      -
      -
      -
@@ -100,9 +141,23 @@ area with taps, memories excluded.
      -
      -
      - 1b65cd2
+   * - ``mutants_2``
+     - both
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 34f1a8d
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
-``lane_place_3.rst``, ``top_place_1.rst`` (``top_place_1`` and
-``top_place_2``), ``bench_1.rst``, ``mutants_top_1.rst``. ``lane_synth_1``
-is the RTL's first synthesis, with its own constraints and no scan: 13,024
-cells against the planned 26,000, which is recorded in the specification.
+``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
+``lane_signoff_1.rst`` with ``lane_signoff_1_report.txt``,
+``top_place_1.rst`` (``top_place_1`` and ``top_place_2``),
+``top_signoff_1.rst``, ``bench_1.rst``, ``mutants_top_1.rst`` and
+``mutants_2.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
+own constraints and no scan: 13,024 cells against the planned 26,000, which
+the specification corrects. ``signoff.csv`` holds the figures that
+sign-off's record check compares.
