@@ -25,12 +25,23 @@ export TOP_HOLD_ROOM = 3.0
 
 # Power grid. Rails on M1 and M2, straps on M5 and M6 over the rows, M7
 # straps over everything and down onto the lanes' M6 supply pins, and a
-# mesh of M8 and M9 on top.
+# mesh of M8 and M9 on top. The top's share of the static drop is 1.0%: with
+# M5 at 5.4 um, M8 at 21.6 um and M9 at 43.2 um, the first routed pass
+# dropped 1.6% at the memories and 1.05% in the dense front end, and with
+# the pitches below and the memories' own M5 straps, 0.63%.
+export TOP_M5_STRAP_PITCH = 2.7
 export TOP_M7_STRAP_WIDTH = 0.544
 export TOP_M7_STRAP_PITCH = 10.8
 export TOP_MESH_WIDTH = 1.6
-export TOP_M8_PITCH = 21.6
-export TOP_M9_PITCH = 43.2
+export TOP_M8_PITCH = 10.8
+export TOP_M9_PITCH = 21.6
+
+# Gap between the VSS and VDD straps of a pair on M7, M8 and M9
+export TOP_PAIR_SPACING = 1.0
+
+# Wide M5 straps over the memories, as in the lane
+export TOP_MEMORY_M5_WIDTH = 0.696
+export TOP_MEMORY_M5_PITCH = 2.7
 
 # Spine regions: room beside the lane pins on each side, and the density
 # of a region's cells that sets its least width

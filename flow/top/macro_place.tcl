@@ -12,7 +12,6 @@ proc microns {value} {
 }
 
 set site [[lindex [$block getRows] 0] getSite]
-set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
 proc master_size {inst} {
@@ -55,12 +54,19 @@ if {[dict size $lanes] != 4 || [dict size $memories] != 2} {
 # Lanes in two rows. Lane n and lane n + 2 share a spine stage, so they
 # stand one above the other: lanes 0 and 1 north of the spine, upright with
 # their port edges down on it, and lanes 2 and 3 south of it, mirrored so
-# that their port edges face up. The east lanes end at the core's east edge
-# and the channel between the lanes of a row keeps its width.
+# that their port edges face up. The lanes' pins lie on M5, so each lane
+# stands where its pins meet M5's tracks: the east lanes as near the core's
+# east edge as that allows, and the west lanes as far west as keeps the
+# channel between the lanes of a row within its width.
 lassign [master_size [dict get $lanes 0]] lane_width lane_height
-set channel [expr {floor($::env(TOP_LANE_CHANNEL) / $site_width + 1e-6) * $site_width}]
-set east_x [expr {$core_right - $lane_width}]
-set west_x [expr {$east_x - $channel - $lane_width}]
+set m5_pattern [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0]
+set m5_origin [microns [lindex $m5_pattern 0]]
+set m5_pitch [microns [lindex $m5_pattern 2]]
+set lane_pin [lindex [[[[dict get $lanes 0] getMaster] findMTerm core_clk] getMPins] 0]
+set lane_pin_x [microns [expr {([[$lane_pin getBBox] xMin] + [[$lane_pin getBBox] xMax]) / 2}]]
+set lane_base [expr {$m5_origin - $lane_pin_x}]
+set east_x [expr {$lane_base + floor(($core_right - $lane_width - $lane_base) / $m5_pitch + 1e-6) * $m5_pitch}]
+set west_x [expr {$lane_base + ceil(($east_x - $::env(TOP_LANE_CHANNEL) - $lane_width - $lane_base) / $m5_pitch - 1e-6) * $m5_pitch}]
 set north_y [expr {$core_top - $lane_height}]
 set south_y $core_bottom
 
@@ -121,15 +127,30 @@ puts "Took the channel out of $cut rows"
 # the original memory at the south-west corner over the original_ pins
 lassign [master_size [dict get $memories candidate]] memory_width memory_height
 set middle [expr {($spine_bottom + $spine_top) / 2.0}]
-set candidate_y [expr {$core_bottom + round(($middle - $memory_height / 2.0 - $core_bottom) / $row_height) * $row_height}]
+
+# Stand each memory where its pins, which lie on M4, meet M4's tracks, so
+# that the router can reach them: the offset of its clock pin from the
+# track origin is a whole number of track pitches
+set m4_pattern [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0]
+set m4_origin [microns [lindex $m4_pattern 0]]
+set m4_pitch [microns [lindex $m4_pattern 2]]
+set clock_pin [lindex [[[[dict get $memories candidate] getMaster] findMTerm clk] getMPins] 0]
+set clock_pin_y [microns [expr {([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2}]]
+proc on_track {y} {
+  upvar m4_origin origin m4_pitch pitch clock_pin_y pin_y
+  set base [expr {$origin - $pin_y}]
+  return [expr {$base + ceil(($y - $base) / $pitch - 1e-6) * $pitch}]
+}
+set candidate_y [on_track [expr {$core_bottom + round(($middle - $memory_height / 2.0 - $core_bottom) / $row_height) * $row_height}]]
+set original_y [on_track $core_bottom]
 place_fixed [dict get $memories candidate] $core_left $candidate_y MY
-place_fixed [dict get $memories original] $core_left $core_bottom MY
+place_fixed [dict get $memories original] $core_left $original_y MY
 
 # Keep a strip beside each memory's pins free of logic in global placement,
 # so that hold buffers find room there later
 set halo $::env(MACRO_ROWS_HALO_X)
 set room $::env(TOP_HOLD_ROOM)
-foreach y [list $candidate_y $core_bottom] {
+foreach y [list $candidate_y $original_y] {
   set pins [expr {$core_left + $memory_width + $halo}]
   set blockage [odb::dbBlockage_create $block \
     [expr {round($pins * $dbu)}] [expr {round($y * $dbu)}] \

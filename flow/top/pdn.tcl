@@ -23,20 +23,78 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rails on M1 and M2, straps on M5 and M6 over the rows
+# Rails on M1 and M2, straps on M5 and M6 over the rows. The M5 straps
+# stand at half the M6 pitch, which halves the stretch of thin rail
+# between two of their vias in the dense front end.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TOP_M5_STRAP_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps over the whole core, the mesh above them
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] \
-  -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$::env(TOP_M8_PITCH) / 2.0 - $mesh_width}] \
-  -pitch $::env(TOP_M8_PITCH) -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$::env(TOP_M9_PITCH) / 2.0 - $mesh_width}] \
-  -pitch $::env(TOP_M9_PITCH) -offset 8.0
+# M7 straps over the whole core, the mesh above them, each layer in pairs
+# of a VSS strap beside a VDD strap. A lane draws its supply, a few tens of
+# milliamperes, where the top's grid meets the middle of its supply pins,
+# which is where the drop analysis takes it. Each layer's pairs therefore
+# stand at a pitch near the setting's that puts one pair over that middle
+# of every lane, on M7 and M9 across it and on M8 along it, so that the
+# current rises straight through the three layers there.
+proc lane_supply_middles {axis} {
+  set block [ord::get_db_block]
+  set middles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "axinite_lane"} {
+      continue
+    }
+    set sum 0.0
+    foreach net {VDD VSS} {
+      set box [[$inst findITerm $net] getBBox]
+      if {$axis eq "x"} {
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+      } else {
+        set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+    }
+    lappend middles [expr {round($sum / 2.0) / double([$block getDbUnitsPerMicron])}]
+  }
+  return [lsort -unique -real $middles]
+}
+
+# Pitch and offset from the grid's origin of a layer's pairs, the first
+# strap's middle counting, whose pair middles fall on the given places
+proc pair_pattern {middles pitch width spacing origin} {
+  set first [lindex $middles 0]
+  set span [expr {[lindex $middles end] - $first}]
+  if {$span > 0} {
+    set pitch [expr {round(1000.0 * $span / max(1, round($span / $pitch))) / 1000.0}]
+  }
+  foreach middle $middles {
+    set steps [expr {($middle - $first) / $pitch}]
+    if {abs($steps - round($steps)) * $pitch > 0.05} {
+      utl::error FLW 120 "No pitch near $pitch puts a pair over every lane's supply pins at $middles."
+    }
+  }
+  set start [expr {$first - ($width + $spacing) / 2.0 - $origin}]
+  set offset [expr {$start - floor($start / $pitch) * $pitch}]
+  return [list $pitch [expr {round(1000.0 * $offset) / 1000.0}]]
+}
+
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set across [lane_supply_middles x]
+set along [lane_supply_middles y]
+set pair_spacing $::env(TOP_PAIR_SPACING)
+lassign [pair_pattern $across $m7_pitch $m7_width $pair_spacing $core_left] pitch offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $pair_spacing -pitch $pitch -offset $offset
+puts "M7 pairs every $pitch um from $offset um"
+lassign [pair_pattern $along $::env(TOP_M8_PITCH) $mesh_width $pair_spacing $core_bottom] pitch offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $pair_spacing -pitch $pitch -offset $offset
+puts "M8 pairs every $pitch um from $offset um"
+lassign [pair_pattern $across $::env(TOP_M9_PITCH) $mesh_width $pair_spacing $core_left] pitch offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $pair_spacing -pitch $pitch -offset $offset
+puts "M9 pairs every $pitch um from $offset um"
 
 # At their default pitch, V6 arrays break the deck's 45 nm cut spacing and
 # V8 arrays the sign-off's wire check, so both get an explicit cut pitch
@@ -51,7 +109,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells axinite_lane -grid_over_boundary
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Memories join the M5 straps from their M4 rails
+# Memories join wide M5 straps of their own from their M4 rails, and these
+# join the core's M6 straps. Each memory draws its supply in one place, and
+# the core's thin M5 straps alone dropped 1.6% of the supply there.
+set memory_m5_width $::env(TOP_MEMORY_M5_WIDTH)
+set memory_m5_pitch $::env(TOP_MEMORY_M5_PITCH)
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeram7_64x256 \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid memory -layer M5 -width $memory_m5_width -spacing [expr {$memory_m5_pitch / 2.0 - $memory_m5_width}] \
+  -pitch $memory_m5_pitch -offset 1.0
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}

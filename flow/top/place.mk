@@ -1,9 +1,8 @@
 # Top placement settings
 
-# Timing-driven and routability-driven global placement, timed as in the
-# functional mode. The buffering of nets in between (repair_design) sees the
-# test controls free, so that scan_en and test_mode get their trees.
-export PRE_GLOBAL_PLACE_TCL = $(TOP_SETTINGS)/functional_timing.tcl
+# Timing-driven and routability-driven global placement. The test controls
+# have no input budget, so their paths weigh little with the flow's
+# constraints, which leave them free.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
@@ -13,7 +12,6 @@ export PLACE_DENSITY = 0.60
 export TOP_SCAN_CHAINS = core_clk 16 core_clk 17 core_clk 18 ref_clk 19
 export POST_GLOBAL_PLACE_TCL = $(TOP_SETTINGS)/scan_stitch.tcl
 
-# Setup repair on the placed wires after detailed placement, with
-# test_mode held at 0 and scan_en free
+# Setup repair on the placed wires after detailed placement
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(TOP_SETTINGS)/place_repair.tcl

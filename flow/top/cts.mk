@@ -1,0 +1,47 @@
+# Top clock tree and repair settings
+
+# The memories' clock pins are taken off the clock for the tree and hung on
+# it afterwards, straight or through a buffer beside the pin and delay
+# stages before it (each about 18 ps at the slow corner), from the net that
+# clocks the memory nearest 60 ps before the registers that write it, at a
+# slew within 70 ps. The nets tried are driven within 150 um of the pin. A
+# memory's clock pin takes 25 fF, so the buffer beside it is a large one.
+export TOP_MEMORY_COUNT = 2
+export TOP_MEMORY_CLOCK_LEAD = 60
+export TOP_MEMORY_CLOCK_REACH = 150
+export TOP_MEMORY_CLOCK_TRIES = 8
+export TOP_MEMORY_CLOCK_STAGES = 4
+export TOP_MEMORY_CLOCK_SLEW = 70
+export TOP_MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_MEMORY_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_SETTINGS)/cts_prepare.tcl
+
+# Tree of buffers alone. The lanes' clock pins are sinks whose timing views
+# give their insertion delay, which the builder balances against the top's
+# registers. Slew is aimed at 60 ps against the 80 ps limit, which leaves
+# room for the routed wires, and skew is bounded, since the builder would
+# otherwise spend it on the data paths. No wire of the tree runs over
+# 80 um without a buffer: the 240 um branches of the first build reached
+# 92 ps once routed.
+export CTS_ARGS = -no_inverters -max_slew 60 -max_skew 25 -distance_between_buffers 80
+
+# The builder aims its slew at register pins alone, so every net between
+# its own buffers (8 loads at most) whose slew at a load is over 60 ps at
+# the slow corner gets a larger driver, which leaves room for the routed
+# wires under the 80 ps limit
+export TOP_CLOCK_SLEW = 60
+export TOP_CLOCK_TRUNK_LOADS = 8
+export TOP_CLOCK_SIZES = BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+
+# Repair after the tree runs in the hook, once the memory chains are cut
+# and the constraints are read again with the tree built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SETTINGS)/cts_finish.tcl
+export TOP_FLOW_SDC = $(SDC_FILE)
+
+# Hold is repaired at both corners with 5 ps in hand, for the difference
+# between the flow's parasitics and the extracted ones. With 10 ps, hold
+# buffers took 5.9% of the top's cell area, over the specification's 5%:
+# most of them lie on the input ports, whose hold counts from the tree's
+# mean arrival, and on the reference FIFO's scan chain.
+export HOLD_SLACK_MARGIN = 5
