@@ -671,3 +671,25 @@ routed lane and top databases, with the clock tree, SRAMs and pins frozen.
 The ECO adds or moves at most 3% of each level's instances, keeps setup at
 zero WNS in every mode, keeps the SLVT cap and hold buffers under 8% of each
 level's cell area, and is proved equivalent to the frozen RTL.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 267542e, after the first full pass of both
+levels. Later RTL changes need a reason from a report, a review or a failing
+test. The outlines that the floorplan and the 52% lane utilization give
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - ``axinite_lane``
+     - 172.8 x 90.72 (15,676 um2)
+     - 171.72 x 89.64 (15,393 um2)
+   * - ``axinite_top``
+     - 418.662 x 204.39 (85,570 um2)
+     - 417.582 x 203.31 (84,899 um2)
+
