@@ -28,16 +28,22 @@ export TOP_HOLD_ROOM = 3.0
 # mesh of M8 and M9 on top. The top's share of the static drop is 1.0%: with
 # M5 at 5.4 um, M8 at 21.6 um and M9 at 43.2 um, the first routed pass
 # dropped 1.6% at the memories and 1.05% in the dense front end, and with
-# the pitches below and the memories' own M5 straps, 0.63%.
+# the pitches below and the memories' own M5 straps, 0.63%. With the
+# lanes' own power, which the analysis draws at the middle of each lane's
+# supply pins, it dropped 1.95% and 3.6% there, and with the straps' pairs
+# over those middles and the M7 straps widened, 0.81%.
 export TOP_M5_STRAP_PITCH = 2.7
-export TOP_M7_STRAP_WIDTH = 0.544
+export TOP_M7_STRAP_WIDTH = 1.2
 export TOP_M7_STRAP_PITCH = 10.8
 export TOP_MESH_WIDTH = 1.6
 export TOP_M8_PITCH = 10.8
 export TOP_M9_PITCH = 21.6
 
-# Gap between the VSS and VDD straps of a pair on M7, M8 and M9
-export TOP_PAIR_SPACING = 1.0
+# Gap between the VSS and VDD straps of a pair: narrow on M7, so that both
+# stand close over a lane's supply pins, and 1 um on the wide mesh straps,
+# whose spacing rule 0.4 um breaks
+export TOP_M7_PAIR_SPACING = 0.4
+export TOP_MESH_PAIR_SPACING = 1.0
 
 # Wide M5 straps over the memories, as in the lane
 export TOP_MEMORY_M5_WIDTH = 0.696

@@ -85,15 +85,16 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set across [lane_supply_middles x]
 set along [lane_supply_middles y]
-set pair_spacing $::env(TOP_PAIR_SPACING)
-lassign [pair_pattern $across $m7_pitch $m7_width $pair_spacing $core_left] pitch offset
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $pair_spacing -pitch $pitch -offset $offset
+set m7_spacing $::env(TOP_M7_PAIR_SPACING)
+set mesh_spacing $::env(TOP_MESH_PAIR_SPACING)
+lassign [pair_pattern $across $m7_pitch $m7_width $m7_spacing $core_left] pitch offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pitch -offset $offset
 puts "M7 pairs every $pitch um from $offset um"
-lassign [pair_pattern $along $::env(TOP_M8_PITCH) $mesh_width $pair_spacing $core_bottom] pitch offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $pair_spacing -pitch $pitch -offset $offset
+lassign [pair_pattern $along $::env(TOP_M8_PITCH) $mesh_width $mesh_spacing $core_bottom] pitch offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $pitch -offset $offset
 puts "M8 pairs every $pitch um from $offset um"
-lassign [pair_pattern $across $::env(TOP_M9_PITCH) $mesh_width $pair_spacing $core_left] pitch offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $pair_spacing -pitch $pitch -offset $offset
+lassign [pair_pattern $across $::env(TOP_M9_PITCH) $mesh_width $mesh_spacing $core_left] pitch offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $pitch -offset $offset
 puts "M9 pairs every $pitch um from $offset um"
 
 # At their default pitch, V6 arrays break the deck's 45 nm cut spacing and
