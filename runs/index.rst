@@ -121,6 +121,16 @@ and area the standard-cell area with taps, memories excluded.
      - 2,523 markers
      - 3,818 (no taps)
      - RTL 0c82a69, top flow uncommitted
+   * - ``top_signoff_2``
+     - top
+     - ir, power, slack
+     - pass
+     -
+     -
+     -
+     - 202 markers
+     -
+     - 8e59663
    * - ``bench_1``
      - top
      - RTL simulation
@@ -156,7 +166,7 @@ Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
 ``lane_signoff_1.rst`` with ``lane_signoff_1_report.txt``,
 ``top_place_1.rst`` (``top_place_1`` and ``top_place_2``),
-``top_signoff_1.rst``, ``bench_1.rst``, ``mutants_top_1.rst`` and
+``top_signoff_1.rst``, ``top_signoff_2.rst``, ``bench_1.rst``, ``mutants_top_1.rst`` and
 ``mutants_2.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
 own constraints and no scan: 13,024 cells against the planned 26,000, which
 the specification corrects. ``signoff.csv`` holds the figures that
