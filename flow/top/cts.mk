@@ -39,9 +39,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SETTINGS)/cts_finish.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 
-# Hold is repaired at both corners with 5 ps in hand, for the difference
-# between the flow's parasitics and the extracted ones. With 10 ps, hold
-# buffers took 5.9% of the top's cell area, over the specification's 5%:
-# most of them lie on the input ports, whose hold counts from the tree's
-# mean arrival, and on the reference FIFO's scan chain.
+# Hold is repaired at both corners here with 5 ps in hand, on the
+# estimates of placed wires, and again with 10 ps on the extracted wires
+# after routing (route.mk), where the tree's arrivals are known best. With
+# 10 ps here too, hold buffers took 5.9% of the top's cell area, over the
+# specification's 5%; most of them lie on the input ports, whose hold
+# counts from the tree's mean arrival. With no margin here, 4.1% instead
+# of 4.4%, but setup slack fell by 25 ps.
 export HOLD_SLACK_MARGIN = 5

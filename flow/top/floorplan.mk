@@ -30,10 +30,16 @@ export TOP_HOLD_ROOM = 3.0
 # dropped 1.6% at the memories and 1.05% in the dense front end, and with
 # the pitches below and the memories' own M5 straps, 0.63%. With the
 # lanes' own power, which the analysis draws at the middle of each lane's
-# supply pins, it dropped 1.95% and 3.6% there, and with the straps' pairs
-# over those middles and the M7 straps widened, 0.81%.
+# supply pins, it dropped 1.95% and 3.6% there. The straps' pairs stand
+# over those middles, and M7 has several straps of each supply there: one
+# 1.2 um strap dropped 0.81%, but the deck allows M7 no wider than 0.64 um,
+# and the widest in the layer's width table is 0.544 um. Two or three of
+# those beside each other dropped 1.13% and 1.05%; three pairs that
+# alternate, so that each supply reaches the middle from both sides, are
+# set below. The grid generator keeps a strap 0.3 um or more from the next.
 export TOP_M5_STRAP_PITCH = 2.7
-export TOP_M7_STRAP_WIDTH = 1.2
+export TOP_M7_STRAP_WIDTH = 0.544
+export TOP_M7_PAIRS = 3
 export TOP_M7_STRAP_PITCH = 10.8
 export TOP_MESH_WIDTH = 1.6
 export TOP_M8_PITCH = 10.8
@@ -42,7 +48,7 @@ export TOP_M9_PITCH = 21.6
 # Gap between the VSS and VDD straps of a pair: narrow on M7, so that both
 # stand close over a lane's supply pins, and 1 um on the wide mesh straps,
 # whose spacing rule 0.4 um breaks
-export TOP_M7_PAIR_SPACING = 0.4
+export TOP_M7_PAIR_SPACING = 0.3
 export TOP_MESH_PAIR_SPACING = 1.0
 
 # Wide M5 straps over the memories, as in the lane

@@ -87,9 +87,17 @@ set across [lane_supply_middles x]
 set along [lane_supply_middles y]
 set m7_spacing $::env(TOP_M7_PAIR_SPACING)
 set mesh_spacing $::env(TOP_MESH_PAIR_SPACING)
-lassign [pair_pattern $across $m7_pitch $m7_width $m7_spacing $core_left] pitch offset
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pitch -offset $offset
-puts "M7 pairs every $pitch um from $offset um"
+# On M7 the layer allows no strap wider than 0.544 um, so each place has
+# several pairs side by side, which alternate VSS and VDD, so that each
+# supply has straps on both sides of a lane's middle
+set pairs $::env(TOP_M7_PAIRS)
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set shift [expr {($pair - ($pairs - 1) / 2.0) * 2 * ($m7_width + $m7_spacing)}]
+  set middles [lmap middle $across {expr {$middle + $shift}}]
+  lassign [pair_pattern $middles $m7_pitch $m7_width $m7_spacing $core_left] pitch offset
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pitch -offset $offset
+  puts "M7 pairs every $pitch um from $offset um"
+}
 lassign [pair_pattern $along $::env(TOP_M8_PITCH) $mesh_width $mesh_spacing $core_bottom] pitch offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $pitch -offset $offset
 puts "M8 pairs every $pitch um from $offset um"
