@@ -59,6 +59,16 @@ module lane_control
   output logic [ID_BITS-1:0] hypothesis_id
 );
 
+  // The assertions below start at the first reset: before it, the
+  // registers hold whatever power-up gave them. Simulation alone keeps the
+  // flag; synthesis sees a constant that only the assertions read.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   localparam logic [3:0] LAST_PATCH_ROW = 4'd8;
 
   // A stage loads only for a hypothesis that has not been terminated
@@ -340,13 +350,13 @@ module lane_control
 
   // Subblocks arrive at most once a subblock time
   subblock_spacing: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
     input_valid |-> !read_valid || read_row == LAST_PATCH_ROW
   );
 
   // Patch origins lie inside the window
   origin_range: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
     subblock_valid |-> subblock_x <= 6'd39 && subblock_y <= 6'd39
   );
 

@@ -42,6 +42,16 @@ module candidate_intake
   input  logic [1:0]               version_release_index
 );
 
+  // The assertions below start at the first reset: before it, the
+  // registers hold whatever power-up gave them. Simulation alone keeps the
+  // flag; synthesis sees a constant that only the assertions read.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   localparam logic [4*DISTANCE_BITS-1:0] DEFAULT_DISTANCE = {10'd32, 10'd16, 10'd8, 10'd4};
 
   // packet held for processing
@@ -263,25 +273,25 @@ module candidate_intake
 
   // a configuration never replaces a version that a CU still uses
   config_slot_free : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     apply_config |-> !version_in_use[config_target]
   );
 
   // every released version is held by a CU
   release_held : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     version_release |-> version_in_use[version_release_index]
   );
 
   // the scheduler releases only closed CUs
   release_closed : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     cu_release |-> cu_free != cu_closed
   );
 
   // a new CU always finds a free slot
   slot_free : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     new_cu |-> !cu_full
   );
 

@@ -40,6 +40,16 @@ module cost_select
   output logic [1:0]                 done_original_slot
 );
 
+  // The assertions below start at the first reset: before it, the
+  // registers hold whatever power-up gave them. Simulation alone keeps the
+  // flag; synthesis sees a constant that only the assertions read.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (reset) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   localparam int RATE_BITS = LAMBDA_BITS + 3;
   localparam int HYPOTHESIS_BITS = 6;
 
@@ -237,15 +247,15 @@ module cost_select
                                input_low[lane][LOW_BITS-1:0]};
 
     // every issued hypothesis returns on time with its label
-    cost_returned: assert property (@(posedge core_clk) disable iff (reset)
+    cost_returned: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
       return_now && return_lanes[lane] |-> cost_valid[lane] && id == {return_label, 2'(lane)});
 
     // no cost returns outside its round
-    cost_expected: assert property (@(posedge core_clk) disable iff (reset)
+    cost_expected: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
       cost_valid[lane] |-> return_now && return_lanes[lane]);
 
     // costs of evaluated hypotheses stay below all ones
-    satd_bound: assert property (@(posedge core_clk) disable iff (reset)
+    satd_bound: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
       cost_valid[lane] && !cost_abort[lane] |-> satd <= SATD_LIMIT);
 
   end
@@ -404,52 +414,52 @@ module cost_select
   end
 
   // copies stay equal
-  copies_equal: assert property (@(posedge core_clk) disable iff (reset)
+  copies_equal: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     best_cost == {LANES{running_cost}});
 
   // at most one lane wins a round
-  one_winner: assert property (@(posedge core_clk) disable iff (reset)
+  one_winner: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     $onehot0(wins));
 
   // the best to compare with is settled when the costs arrive
-  reference_settled: assert property (@(posedge core_clk) disable iff (reset)
+  reference_settled: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     |input_valid |-> reference_cost == (return_label[4] ? previous_cost : running_cost));
 
   // the registered compare matches the best it is taken against
-  winner_compared: assert property (@(posedge core_clk) disable iff (reset)
+  winner_compared: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     winner_valid |-> winner_better == (winner_cost < (winner_last ? previous_cost : running_cost)));
 
   // the carried SATD is the winner's cost less its rate
-  winner_priced: assert property (@(posedge core_clk) disable iff (reset)
+  winner_priced: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     winner_valid |-> winner_cost - winner_satd
                      == COST_BITS'(rate_cost[winner_parity][rate_index(winner_hypothesis[5], winner_hypothesis[1:0])]));
 
   // the decoded return flag matches the count
-  return_decoded: assert property (@(posedge core_clk) disable iff (reset)
+  return_decoded: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     return_now == (return_count == 5'd1));
 
   // the winner's costs are still in the input register
-  input_held: assert property (@(posedge core_clk) disable iff (reset)
+  input_held: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     winner_valid |-> !$past(return_now));
 
   // lambda is settled before the rates are loaded
-  lambda_settled: assert property (@(posedge core_clk) disable iff (reset)
+  lambda_settled: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     |lambda_load |-> $past(lambda_value) == lambda_value);
 
   // rounds before the last belong to the running CU
-  round_of_running_cu: assert property (@(posedge core_clk) disable iff (reset)
+  round_of_running_cu: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     winner_valid && !winner_last |-> winner_parity == cu_parity && !issue_cu_first);
 
   // the last round returns exactly when its CU closes
-  last_round_at_close: assert property (@(posedge core_clk) disable iff (reset)
+  last_round_at_close: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     winner_valid && winner_last |-> close_now && winner_parity == close_parity);
 
   // a lambda is not replaced while its CU can still return costs
-  lambda_free: assert property (@(posedge core_clk) disable iff (reset)
+  lambda_free: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     |lambda_load |-> close_count == '0 || !lambda_load[close_parity]);
 
   // the close ends before the next CU's last issue
-  close_in_order: assert property (@(posedge core_clk) disable iff (reset)
+  close_in_order: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     issue_cu_last |-> close_count == '0);
 
 endmodule

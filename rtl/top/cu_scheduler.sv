@@ -75,6 +75,16 @@ module cu_scheduler
   input  logic                       result_transfer
 );
 
+  // The assertions below start at the first reset: before it, the
+  // registers hold whatever power-up gave them. Simulation alone keeps the
+  // flag; synthesis sees a constant that only the assertions read.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   // head of the CU queue
   logic [5:0]          head;
   logic [5:0]          head_after;
@@ -314,30 +324,30 @@ module cu_scheduler
 
   // never more than two results reserved
   reserved_limit : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     reserved_count != 2'd3
   );
 
   // each transfer and each done belongs to a reserved CU
   reserved_done : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     (result_transfer || done_valid) |-> reserved_count != 2'd0
   );
 
   reserved_version : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     result_transfer |-> version_queue_valid[0]
   );
 
   // a fetch never meets a start or its reads
   fetch_alone : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     fetch_issue |-> !start && !step[0]
   );
 
   // the start register holds until the engine takes it
   start_held : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     start_valid |-> start_busy && step == 5'd0
   );
 

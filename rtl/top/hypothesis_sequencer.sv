@@ -59,6 +59,16 @@ module hypothesis_sequencer
   output logic [LAMBDA_BITS-1:0]      lambda_value
 );
 
+  // The assertions below start at the first reset: before it, the
+  // registers hold whatever power-up gave them. Simulation alone keeps the
+  // flag; synthesis sees a constant that only the assertions read.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (reset) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   // The setup count runs from 1 to SETUP_LAST after the start decision. The four
   // setup entries (x and y of candidate 0, then of candidate 1) enter the six
   // setup registers of the motion field one a cycle from SETUP_PICK, which is the
@@ -319,7 +329,7 @@ module hypothesis_sequencer
   assign lambda_value = pending_lambda;
 
   // start fields are held until the transfer
-  start_held: assert property (@(posedge core_clk) disable iff (reset)
+  start_held: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     start_valid && !start_ready |=> start_valid
                                     && $stable({start_tag, start_two, start_no_window,
                                                 start_buffer, start_original_slot, start_lambda,
@@ -328,23 +338,23 @@ module hypothesis_sequencer
                                                 start_model, start_mv}));
 
   // a CU begins only on or after the last issue of the one before
-  begin_after_last: assert property (@(posedge core_clk) disable iff (reset)
+  begin_after_last: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     cu_begin |-> !step_running || issue_cu_last);
 
   // the decoded flags match the count and the step
-  begin_decoded: assert property (@(posedge core_clk) disable iff (reset)
+  begin_decoded: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     cu_begin == (setup_count == CU_BEGIN) && (|lambda_load) == cu_begin);
 
-  load_parity: assert property (@(posedge core_clk) disable iff (reset)
+  load_parity: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     cu_begin |-> lambda_load == (cu_parity ? 2'b01 : 2'b10));
 
-  entry_decoded: assert property (@(posedge core_clk) disable iff (reset)
+  entry_decoded: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     setup_count >= SETUP_PICK && setup_count < SETUP_PICK + 4'd4 |-> setup_entry == 2'(setup_count - SETUP_PICK));
 
-  candidate_of_round: assert property (@(posedge core_clk) disable iff (reset)
+  candidate_of_round: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     step_candidate == round[3]);
 
-  issue_decoded: assert property (@(posedge core_clk) disable iff (reset)
+  issue_decoded: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     issue == (step_running && step_phase == ISSUE_PHASE)
     && issue_cu_first == (issue && round == 4'd0 && step_subblock == 4'd0)
     && issue_cu_last == (issue && last_step));

@@ -23,6 +23,16 @@ module original_buffer (
   input  logic [1:0]   release_slot
 );
 
+  // The assertions below start at the first reset: before it, the
+  // registers hold whatever power-up gave them. Simulation alone keeps the
+  // flag; synthesis sees a constant that only the assertions read.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   // next row position
   logic [1:0] write_slot;
   logic [3:0] write_row;
@@ -128,13 +138,13 @@ module original_buffer (
 
   // the engine reads only slots whose 16 rows are written
   read_complete_slot : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     original_read |-> rows_complete[original_read_slot]
   );
 
   // a released slot holds a CU
   release_taken : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     release_valid |-> slot_taken[release_slot] && rows_complete[release_slot]
   );
 

@@ -30,6 +30,16 @@ module window_loader
   input  logic         release_buffer
 );
 
+  // The assertions below start at the first reset: before it, the
+  // registers hold whatever power-up gave them. Simulation alone keeps the
+  // flag; synthesis sees a constant that only the assertions read.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   localparam logic [7:0] LAST_WORD = 8'(WINDOW_WORDS - 1);
 
   logic       word_first;
@@ -178,13 +188,13 @@ module window_loader
 
   // the scheduler acts only on a complete window
   queue_pop_valid : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     queue_pop |-> window_valid && !(window_take && window_drop)
   );
 
   // a released buffer is in use, not loading or waiting
   release_in_use : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     release_valid |-> buffer_taken[release_buffer]
       && !(loading && loading_buffer == release_buffer)
       && !(queue_valid[0] && queue_buffer[0] == release_buffer)
