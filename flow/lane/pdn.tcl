@@ -22,8 +22,60 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Widened M5 straps, VDD and VSS half a pitch apart. They carry the supply
 # of the band and of the memory columns, where no M6 strap stands.
 set m5_width $::env(LANE_M5_STRAP_WIDTH)
-set m5_spacing [expr {$pitch / 2.0 - $m5_width}]
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $pitch -offset 1.0
+set half_pitch [expr {$pitch / 2.0}]
+set m5_spacing [expr {$half_pitch - $m5_width}]
+
+# A strap that crosses the end of a memory's M4 supply pin gets a via cut
+# to the pin's end: its M4 enclosure is then narrower than the deck's M4
+# width rule allows (M4.W.3), and at the pin edge it stands 24 nm from the
+# signal pins' wires (M4.S.2). Put the straps, VDD and VSS alike, in the
+# widest gap between the supply pins' ends, taken modulo the half pitch.
+set pin_ends {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+      set x [expr {fmod($x / double($dbu), $half_pitch)}]
+      if {$x < 0} {
+        set x [expr {$x + $half_pitch}]
+      }
+      lappend pin_ends $x
+    }
+  }
+}
+if {[llength $pin_ends] == 0} {
+  utl::error FLW 10 "No memory supply pins were found for the M5 straps."
+}
+set pin_ends [lsort -real -unique $pin_ends]
+set gap_start [lindex $pin_ends end]
+set gap [expr {[lindex $pin_ends 0] + $half_pitch - $gap_start}]
+foreach low [lrange $pin_ends 0 end-1] high [lrange $pin_ends 1 end] {
+  if {$high - $low > $gap} {
+    set gap_start $low
+    set gap [expr {$high - $low}]
+  }
+}
+if {$gap < $m5_width + 0.1} {
+  utl::error FLW 11 "No gap of [expr {$m5_width + 0.1}] um between memory supply pin ends for the M5 straps (widest $gap um)."
+}
+set core_left [expr {[$core xMin] / double($dbu)}]
+set m5_offset [expr {fmod($gap_start + $gap / 2.0 - $core_left, $half_pitch)}]
+if {$m5_offset < 0} {
+  set m5_offset [expr {$m5_offset + $half_pitch}]
+}
+# The first strap's centre stands at least a strap width inside the core
+while {$m5_offset < $m5_width} {
+  set m5_offset [expr {$m5_offset + $half_pitch}]
+}
+set m5_offset [expr {round($m5_offset / 0.004) * 0.004}]
+puts "M5 straps: offset $m5_offset um, in a gap of $gap um between memory supply pin ends"
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $pitch -offset $m5_offset
 
 # M6 straps north of the band only; the band's M6 tracks belong to the top
 set m6_width 0.288
