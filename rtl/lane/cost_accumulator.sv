@@ -29,16 +29,6 @@ module cost_accumulator
   output logic [ID_BITS-1:0]   cost_id
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   // Hypothesis sum, held once the hypothesis is terminated
   logic                 sum_load;
   logic [COST_BITS-1:0] sum;
@@ -137,10 +127,17 @@ module cost_accumulator
   // The synchronized reset closes the valid output at once
   assign cost_valid = output_valid && reset_n;
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+
   // A hypothesis is never opened and terminated in the same cycle
   abort_order: assert property (
     @(posedge clk) disable iff (!reset_n || !reset_seen)
     (abort_clear & abort_set) == 2'b00
   );
+`endif
 
 endmodule

@@ -59,16 +59,6 @@ module lane_control
   output logic [ID_BITS-1:0] hypothesis_id
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam logic [3:0] LAST_PATCH_ROW = 4'd8;
 
   // A stage loads only for a hypothesis that has not been terminated
@@ -348,6 +338,12 @@ module lane_control
   assign original_load = live(read_valid && read_row == 4'd7, read_parity, abort);
   assign vertical_taps_load = live(read_valid && read_row == LAST_PATCH_ROW, read_parity, abort);
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+
   // Subblocks arrive at most once a subblock time
   subblock_spacing: assert property (
     @(posedge clk) disable iff (!reset_n || !reset_seen)
@@ -359,5 +355,6 @@ module lane_control
     @(posedge clk) disable iff (!reset_n || !reset_seen)
     subblock_valid |-> subblock_x <= 6'd39 && subblock_y <= 6'd39
   );
+`endif
 
 endmodule

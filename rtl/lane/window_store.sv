@@ -24,16 +24,6 @@ module window_store
   output logic [WORD_SAMPLES*SAMPLE_BITS-1:0]  odd_word
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int WORD_BITS = WORD_SAMPLES * SAMPLE_BITS;
   localparam int RAM_BITS = 128;
 
@@ -119,10 +109,17 @@ module window_store
     assign unused_read_bits[ram] = read_data[ram][RAM_BITS-1:WORD_BITS];
   end
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+
   // Fills address the 192 words of a window
   fill_range: assert property (
     @(posedge clk) disable iff (!reset_n || !reset_seen)
     fill_valid |-> fill_word < 8'(WINDOW_WORDS)
   );
+`endif
 
 endmodule

@@ -42,16 +42,6 @@ module candidate_intake
   input  logic [1:0]               version_release_index
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam logic [4*DISTANCE_BITS-1:0] DEFAULT_DISTANCE = {10'd32, 10'd16, 10'd8, 10'd4};
 
   // packet held for processing
@@ -271,6 +261,12 @@ module candidate_intake
   assign entry_tag = model_read_data[122:115];
   assign entry_two = model_read_data[123];
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
+
   // a configuration never replaces a version that a CU still uses
   config_slot_free : assert property (
     @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
@@ -294,5 +290,6 @@ module candidate_intake
     @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     new_cu |-> !cu_full
   );
+`endif
 
 endmodule

@@ -40,16 +40,6 @@ module cost_select
   output logic [1:0]                 done_original_slot
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge core_clk) if (reset) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int RATE_BITS = LAMBDA_BITS + 3;
   localparam int HYPOTHESIS_BITS = 6;
 
@@ -246,18 +236,6 @@ module cost_select
     assign input_cost[lane] = {input_low[lane][LOW_BITS] ? input_high_carried[lane] : input_high[lane],
                                input_low[lane][LOW_BITS-1:0]};
 
-    // every issued hypothesis returns on time with its label
-    cost_returned: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
-      return_now && return_lanes[lane] |-> cost_valid[lane] && id == {return_label, 2'(lane)});
-
-    // no cost returns outside its round
-    cost_expected: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
-      cost_valid[lane] |-> return_now && return_lanes[lane]);
-
-    // costs of evaluated hypotheses stay below all ones
-    satd_bound: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
-      cost_valid[lane] && !cost_abort[lane] |-> satd <= SATD_LIMIT);
-
   end
 
   // A lane wins over a lower one only with a smaller cost and over a higher one
@@ -413,6 +391,26 @@ module cost_select
     end
   end
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (reset) reset_seen <= 1'b1;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : returned
+    // every issued hypothesis returns on time with its label
+    cost_returned: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
+      return_now && return_lanes[lane] |-> cost_valid[lane] && priced[lane].id == {return_label, 2'(lane)});
+
+    // no cost returns outside its round
+    cost_expected: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
+      cost_valid[lane] |-> return_now && return_lanes[lane]);
+
+    // costs of evaluated hypotheses stay below all ones
+    satd_bound: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
+      cost_valid[lane] && !cost_abort[lane] |-> priced[lane].satd <= SATD_LIMIT);
+  end
+
   // copies stay equal
   copies_equal: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     best_cost == {LANES{running_cost}});
@@ -461,5 +459,6 @@ module cost_select
   // the close ends before the next CU's last issue
   close_in_order: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     issue_cu_last |-> close_count == '0);
+`endif
 
 endmodule

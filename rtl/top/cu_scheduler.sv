@@ -75,16 +75,6 @@ module cu_scheduler
   input  logic                       result_transfer
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   // head of the CU queue
   logic [5:0]          head;
   logic [5:0]          head_after;
@@ -322,6 +312,12 @@ module cu_scheduler
   assign original_release_valid = done_valid;
   assign original_release_slot = done_original_slot;
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
+
   // never more than two results reserved
   reserved_limit : assert property (
     @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
@@ -350,5 +346,6 @@ module cu_scheduler
     @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     start_valid |-> start_busy && step == 5'd0
   );
+`endif
 
 endmodule

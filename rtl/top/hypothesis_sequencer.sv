@@ -59,16 +59,6 @@ module hypothesis_sequencer
   output logic [LAMBDA_BITS-1:0]      lambda_value
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge core_clk) if (reset) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   // The setup count runs from 1 to SETUP_LAST after the start decision. The four
   // setup entries (x and y of candidate 0, then of candidate 1) enter the six
   // setup registers of the motion field one a cycle from SETUP_PICK, which is the
@@ -328,6 +318,12 @@ module hypothesis_sequencer
 
   assign lambda_value = pending_lambda;
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (reset) reset_seen <= 1'b1;
+
   // start fields are held until the transfer
   start_held: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     start_valid && !start_ready |=> start_valid
@@ -362,5 +358,6 @@ module hypothesis_sequencer
   // the count leaves room for the setup stages of the motion field
   setup_schedule: assert property (@(posedge core_clk)
     SETUP_PICK + SETUP_STAGES == CU_BEGIN && CU_BEGIN + 4'd3 == SETUP_LAST);
+`endif
 
 endmodule

@@ -23,16 +23,6 @@ module original_buffer (
   input  logic [1:0]   release_slot
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   // next row position
   logic [1:0] write_slot;
   logic [3:0] write_row;
@@ -136,6 +126,12 @@ module original_buffer (
 
   assign original_read_data = memory_read_data[159:0];
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
+
   // the engine reads only slots whose 16 rows are written
   read_complete_slot : assert property (
     @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
@@ -147,5 +143,6 @@ module original_buffer (
     @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     release_valid |-> slot_taken[release_slot] && rows_complete[release_slot]
   );
+`endif
 
 endmodule

@@ -20,16 +20,6 @@ module reference_fifo (
   output logic [127:0] word_data
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int DEPTH = 8;
 
   // storage, written in ref_clk and read in core_clk
@@ -216,6 +206,12 @@ module reference_fifo (
     end
   end
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
+
   // the read pointer stays at zero while the write side may reset its own
   read_pointer_held : assert property (
     @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
@@ -226,5 +222,6 @@ module reference_fifo (
   write_pointer_cleared : assert property (
     @(posedge ref_clk) clear_request_ref |=> write_pointer == 4'd0
   );
+`endif
 
 endmodule

@@ -17,16 +17,6 @@ module result_output (
   output logic        result_transfer
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   // two entries in a ring, so that a transfer moves only the pointers
   logic [63:0] entry_data [2];
   logic [1:0]  entry_valid;
@@ -73,10 +63,17 @@ module result_output (
       result_transfer <= transfer;
   end
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
+
   // a result always finds the entry reserved at its start
   entry_reserved : assert property (
     @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     done_valid |-> !entry_valid[write_entry]
   );
+`endif
 
 endmodule

@@ -42,16 +42,6 @@ module subblock_issue
   output logic [16*SAMPLE_BITS-1:0]  original_block
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge core_clk) if (reset) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   // Rows are asked for in phases 0 to 3 of a step. The request register loads
   // at the end of phase r, the memory samples it one edge later, and the row
   // is on original_read_data only in phase 2 + r.
@@ -125,8 +115,15 @@ module subblock_issue
 
   // patches of issued subblocks lie in the window
   for (genvar lane = 0; lane < LANES; lane++) begin : range
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (reset) reset_seen <= 1'b1;
+
     patch_in_window: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
       subblock_valid[lane] |-> subblock_x[6*lane +: 6] <= 6'd39 && subblock_y[6*lane +: 6] <= 6'd39);
+`endif
   end
 
 endmodule

@@ -30,16 +30,6 @@ module window_loader
   input  logic         release_buffer
 );
 
-  // The assertions below start at the first reset: before it, the
-  // registers hold whatever power-up gave them. Simulation alone keeps the
-  // flag; synthesis sees a constant that only the assertions read.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam logic [7:0] LAST_WORD = 8'(WINDOW_WORDS - 1);
 
   logic       word_first;
@@ -186,6 +176,12 @@ module window_loader
     fill_data <= word_data[119:0];
   end
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
+
   // the scheduler acts only on a complete window
   queue_pop_valid : assert property (
     @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
@@ -200,5 +196,6 @@ module window_loader
       && !(queue_valid[0] && queue_buffer[0] == release_buffer)
       && !(queue_valid[1] && queue_buffer[1] == release_buffer)
   );
+`endif
 
 endmodule
