@@ -356,6 +356,9 @@ doc-images: $(TOP)/place.png $(LANE)/place.png
 CHECKS = build/checks
 CHECK_THREADS = 4
 CHECK_TIME_LIMIT = 1800
+# Largest file that a simulation may write, in KiB: a run that writes more
+# is stopped by the shell and fails
+CHECK_LOG_LIMIT = 2000000
 CHECK_SESSION = $(OPENROAD_EXE) -exit -no_splash -threads $(CHECK_THREADS)
 
 # Files of each level
@@ -455,8 +458,8 @@ CHECK_FOUR_STATE_SEED = 1
 
 define four_state_run
 	@printf '%s\n' $(2) flow/checks/four_state_bench.sv > $(CHECKS)/four_state/$(1).f
-	@timeout $(CHECK_TIME_LIMIT) $(SIMULATE) -f $(CHECKS)/four_state/$(1).f --top four_state_bench \
-	  --seed $(CHECK_FOUR_STATE_SEED) > $(CHECKS)/four_state/$(1).log 2>&1; \
+	@ulimit -f $(CHECK_LOG_LIMIT); timeout $(CHECK_TIME_LIMIT) $(SIMULATE) -f $(CHECKS)/four_state/$(1).f \
+	  --top four_state_bench --seed $(CHECK_FOUR_STATE_SEED) > $(CHECKS)/four_state/$(1).log 2>&1; \
 	  status=$$?; grep -E '^(Four-state|Fault)' $(CHECKS)/four_state/$(1).log | head -40; \
 	  echo "$$(grep -c -E '^(ERROR|Error|error)' $(CHECKS)/four_state/$(1).log) error lines in $(CHECKS)/four_state/$(1).log"; \
 	  grep -E '^(ERROR|Error|error)' $(CHECKS)/four_state/$(1).log | head -5; exit $$status
