@@ -18,18 +18,22 @@ export PRE_CTS_TCL = $(TOP_SETTINGS)/cts_prepare.tcl
 
 # Tree of buffers alone. The lanes' clock pins are sinks whose timing views
 # give their insertion delay, which the builder balances against the top's
-# registers. Slew is aimed at 60 ps against the 80 ps limit, which leaves
-# room for the routed wires, and skew is bounded, since the builder would
-# otherwise spend it on the data paths. No wire of the tree runs over
-# 80 um without a buffer: the 240 um branches of the first build reached
-# 92 ps once routed.
-export CTS_ARGS = -no_inverters -max_slew 60 -max_skew 25 -distance_between_buffers 80
+# registers. The binding slew limit is sign-off's 60 ps at TT (the
+# specification's 80 ps holds at SS). Aimed at 60 ps, one leaf of the spine
+# stage, 59 registers over 39 um with its buffer at one end, reached 73 ps
+# at TT once routed: routed leaves come out about a fifth slower than the
+# builder's estimate. So slew is aimed at 45 ps and a leaf spans at most
+# 20 um. Skew is bounded, since the builder would otherwise spend it on the
+# data paths. No wire of the tree runs over 80 um without a buffer: the
+# 240 um branches of the first build reached 92 ps once routed.
+export CTS_ARGS = -no_inverters -max_slew 45 -max_skew 25 -distance_between_buffers 80 \
+  -sink_clustering_max_diameter 20
 
 # The builder aims its slew at register pins alone, so every net between
-# its own buffers (8 loads at most) whose slew at a load is over 60 ps at
+# its own buffers (8 loads at most) whose slew at a load is over 45 ps at
 # the slow corner gets a larger driver, which leaves room for the routed
-# wires under the 80 ps limit
-export TOP_CLOCK_SLEW = 60
+# wires under sign-off's 60 ps at TT
+export TOP_CLOCK_SLEW = 45
 export TOP_CLOCK_TRUNK_LOADS = 8
 export TOP_CLOCK_SIZES = BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
 
