@@ -21,8 +21,6 @@ foreach file $::env(CHECK_NETLISTS) {
   read_verilog $file
 }
 link_design -hier $top
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
 source $::env(CHECK_RC)
 
 # The top's parasitics, and each block instance's own
@@ -36,6 +34,14 @@ foreach {path file} [list "" $::env(CHECK_SPEF) {*}$::env(CHECK_BLOCK_SPEF)] {
     read_spef -path $path $file
   }
 }
+
+# The constraints come after the parasitics: their port budgets count from
+# the register nearest the mean clock arrival, which the helper that they
+# source measures as it is read. Read before the parasitics, every arrival
+# was that of ideal wires, and the reference register another than
+# sign-off's (14 ps earlier on the top's input ports).
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 # Nets with loads that no file annotates
