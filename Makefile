@@ -341,9 +341,11 @@ top-early: $(TOP)/place.odb
 
 # Scale the layout pictures of the last runs into doc/images
 .PHONY: doc-images
-doc-images: $(TOP)/place.png $(LANE)/place.png
+doc-images: $(TOP)/place.png $(LANE)/place.png $(TOP)/final.png $(LANE)/final.png
 	convert $(TOP)/place.png -resize 1000x doc/images/top_place.png
 	convert $(LANE)/place.png -resize 1000x doc/images/lane_place.png
+	convert $(TOP)/final.png -resize 1000x doc/images/top_route.png
+	convert $(LANE)/final.png -resize 1000x doc/images/lane_route.png
 
 # ---------------------------------------------------------------------------
 # Own checks
