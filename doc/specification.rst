@@ -693,3 +693,19 @@ are:
      - 418.662 x 204.39 (85,570 um2)
      - 417.582 x 203.31 (84,899 um2)
 
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commits
+     - Change
+     - Reason
+   * - d841942, 819aa45
+     - Every concurrent assertion is disabled until its module has seen a
+       reset, by a flag that exists in simulation only, in one block with
+       the assertions. Both levels' netlists are unchanged.
+     - The top's gate-level simulation from random start seed 1 failed at
+       time 0: the lane's ``origin_range`` assertion fired on registers
+       that power-up had filled before any reset acted.

@@ -131,6 +131,56 @@ and area the standard-cell area with taps, memories excluded.
      - 202 markers
      -
      - 8e59663
+   * - ``lane_signoff_2``
+     - lane
+     - SIGNOFF PASS
+     - +40.8
+     - 0
+     - +9.7
+     -
+     - 0
+     - 2,337 (no taps)
+     - 88e3511, RTL 819aa45
+   * - ``lane_drc_seeds``
+     - lane
+     - DRC, five more draws
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 88e3511
+   * - ``top_signoff_3``
+     - top
+     - sign-off, FAIL (clock slew)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 88e3511, RTL 819aa45
+   * - ``top_signoff_4``
+     - top
+     - SIGNOFF PASS
+     - +62.1
+     - 0
+     - +7.5
+     -
+     - 0
+     - 3,778 (no taps)
+     - ae2868d, RTL 819aa45
+   * - ``flat_timing_1``
+     - both
+     - own checks, flat timing
+     - +10.9 (flat)
+     - 0
+     - +6.1 (flat)
+     -
+     -
+     -
+     - 6f9cec7
    * - ``bench_1``
      - top
      - RTL simulation
@@ -166,7 +216,10 @@ Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
 ``lane_signoff_1.rst`` with ``lane_signoff_1_report.txt``,
 ``top_place_1.rst`` (``top_place_1`` and ``top_place_2``),
-``top_signoff_1.rst``, ``top_signoff_2.rst``, ``bench_1.rst``, ``mutants_top_1.rst`` and
+``top_signoff_1.rst``, ``top_signoff_2.rst``, ``lane_signoff_2.rst`` with
+``lane_signoff_2_report.txt``, ``lane_drc_seeds.rst``, ``top_signoff_3.rst``
+(``top_signoff_3`` and ``top_signoff_4``, with ``top_signoff_4_report.txt``),
+``flat_timing_1.rst``, ``bench_1.rst``, ``mutants_top_1.rst`` and
 ``mutants_2.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
 own constraints and no scan: 13,024 cells against the planned 26,000, which
 the specification corrects. ``signoff.csv`` holds the figures that
