@@ -181,6 +181,16 @@ and area the standard-cell area with taps, memories excluded.
      -
      -
      - 6f9cec7
+   * - ``clean_rebuild_1``
+     - both
+     - make signoff, clean clone
+     - +40.8, +62.1
+     - 0
+     - +9.7, +7.5
+     -
+     - 0
+     -
+     - 1d6a245
    * - ``bench_1``
      - top
      - RTL simulation
@@ -219,7 +229,7 @@ Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``top_signoff_1.rst``, ``top_signoff_2.rst``, ``lane_signoff_2.rst`` with
 ``lane_signoff_2_report.txt``, ``lane_drc_seeds.rst``, ``top_signoff_3.rst``
 (``top_signoff_3`` and ``top_signoff_4``, with ``top_signoff_4_report.txt``),
-``flat_timing_1.rst``, ``bench_1.rst``, ``mutants_top_1.rst`` and
+``flat_timing_1.rst``, ``clean_rebuild_1.rst``, ``bench_1.rst``, ``mutants_top_1.rst`` and
 ``mutants_2.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
 own constraints and no scan: 13,024 cells against the planned 26,000, which
 the specification corrects. ``signoff.csv`` holds the figures that
