@@ -235,9 +235,11 @@ and only once a configuration is free.
 Reference stream
 ----------------
 
-A window is 192 words in raster order: 48 rows of 4 words, each word 12
-samples. Word n of a window carries window samples x = 12 (n mod 4) + k,
-y = floor(n / 4), for k = 0 to 11, with sample k in bits 10k+9:10k.
+A window is 192 words, each a tile of 3 columns and 4 rows, in raster order
+of the tiles: 12 tile rows of 16 tiles. Word n of a window is tile column
+c = n mod 16 of tile row t = floor(n / 16), and carries window samples
+x = 3c + k, y = 4t + r, for k = 0 to 2 and r = 0 to 3, with sample (r, k) in
+bits 10(3r+k)+9:10(3r+k).
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +257,7 @@ y = floor(n / 4), for k = 0 to 11, with sample k in bits 10k+9:10k.
        word 0 only
    * - 119:0
      - samples
-     - 12 samples of 10 bits
+     - 12 samples of 10 bits, one tile
 
 A word with ``first`` = 1 always starts a new window at word 0, and a partial
 window that it interrupts is dropped. A word with ``first`` = 0 that is not
@@ -505,17 +507,17 @@ The complete window that is oldest decides a waiting CU. Take t as its
 Timing
 ------
 
-A subblock takes 9 cycles of ``core_clk``, and four hypotheses run at once, so
-a CU with two candidates issues 16 rounds of 144 cycles (2,304 cycles) and one
-with one candidate 8 rounds (1,152 cycles). Skipped hypotheses take the same
+A subblock takes 6 cycles of ``core_clk``, and four hypotheses run at once, so
+a CU with two candidates issues 16 rounds of 96 cycles (1,536 cycles) and one
+with one candidate 8 rounds (768 cycles). Skipped hypotheses take the same
 time. CUs whose inputs are present in time start back to back: the first
-subblock of a CU is issued 9 cycles after the last one of the CU before. The
+subblock of a CU is issued 6 cycles after the last one of the CU before. The
 interval between the results of consecutive two-candidate CUs in steady state is
-2,304 cycles, against the requirement of at most 2,400.
+1,536 cycles, against the requirement of at most 2,400.
 
-The cost of each hypothesis reaches the cost select unit 26 cycles after its
+The cost of each hypothesis reaches the cost select unit 28 cycles after its
 last subblock vector is issued, against the requirement of at most 30. The
-first edge at which ``result_valid`` is sampled high for a CU comes 30 cycles
+first edge at which ``result_valid`` is sampled high for a CU comes 32 cycles
 after the edge that issues the CU's last subblock vector, when no earlier
 result is waiting, and otherwise at the edge after the earlier result
 transfers.
@@ -528,7 +530,7 @@ The first CU after a reset also waits for its window. A window takes at least
 192 ``ref_clk`` cycles to arrive (240 ns, 286 ``core_clk`` cycles) and at most
 about 8 more ``core_clk`` cycles to cross. With candidates and originals
 already present, the first result of a two-candidate CU is valid about
-286 + 8 + 24 + 2,295 + 30 = 2,643 ``core_clk`` cycles after the first window
+286 + 8 + 24 + 1,530 + 32 = 1,880 ``core_clk`` cycles after the first window
 word is offered.
 
 Resets

@@ -33,7 +33,7 @@ Levels and names
    * - Modes
      - ``func``; ``shift`` (scan shift, every clock at 10 ns)
    * - Sizing parameter
-     - ``HFILT_WIDTH`` = 4, horizontal filter outputs a cycle
+     - ``HFILT_WIDTH`` = 6, horizontal filter outputs a cycle
 
 The four lanes are one hardened partition, placed four times. The top holds
 the front end, the spine and the four lane instances.
@@ -57,9 +57,9 @@ all four lanes. The original buffer stores the original rows of four CUs.
 When a CU starts (see *Axinite-ME interface*, CU start), the hypothesis
 sequencer walks its hypotheses in index order, four a round, one to each lane.
 The motion field unit derives each subblock's patch origin and phase, and the
-issue unit sends one subblock a step of 9 cycles to all lanes in lockstep,
+issue unit sends one subblock a step of 6 cycles to all lanes in lockstep,
 together with the 4x4 original block, which it reads from the original
-buffer. Each lane reads the 9 rows of the patch, filters them, computes the
+buffer. Each lane reads the 9x9 patch as tiles, filters it, computes the
 SATD against the original block and accumulates it over the 16 subblocks. The
 cost select unit adds lambda times the rate, keeps the best hypothesis and
 drives one best-cost register beside each lane, which the lanes use for early
@@ -72,35 +72,41 @@ Issue order
 Round r of a CU sends hypothesis 4r + n to lane n, so rounds 0 to 7 hold
 candidate 0 and rounds 8 to 15 candidate 1, and direction d = r mod 8 with
 distance k = n. Within a round, the 16 subblocks are issued in raster order,
-s = 4j + i, one every 9 cycles.
+s = 4j + i, one every 6 cycles.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-A subblock reads 9 window rows, one a cycle, and the horizontal filter makes
-HFILT_WIDTH = 4 of the 36 values of a 9x4 block a cycle, so a subblock takes
-ceil(36 / 4) = 9 cycles. A round takes 16 x 9 = 144 cycles and a CU with two
-candidates 16 rounds, 2,304 cycles. Rounds of consecutive CUs follow back to
-back, so the interval between results in steady state is 2,304 cycles, with 96
-to spare against the 2,400 required. The spare covers nothing else, because
-each CU's window is loaded into the idle buffer during the previous CU.
+A subblock needs the 36 values of a 9x4 block from the horizontal filter,
+which makes HFILT_WIDTH = 6 of them a cycle, so a subblock takes
+ceil(36 / 6) = 6 cycles. A round takes 16 x 6 = 96 cycles and a CU with two
+candidates 16 rounds, 1,536 cycles. Rounds of consecutive CUs follow back to
+back, so the interval between results in steady state is 1,536 cycles,
+against the 2,400 required. Each CU's window is loaded into the idle buffer
+during the previous CU, which takes at least 286 cycles against the 768 of
+the shortest CU.
 
-A width of 3 gives 12 cycles a subblock and 3,072 a CU, which misses the
-budget. Widths of 5 and 6 need more than one window row a cycle, while the two
-column banks deliver exactly one. The RTL therefore elaborates only
-HFILT_WIDTH = 4 and stops with an elaboration error otherwise.
+The width was first built at 4 (9 cycles a subblock, 2,304 a CU), which gave
+about 13,000 cells a lane against the plan's 26,000, and was then set to 6,
+the value of the accepted range (3 to 6) nearest the plan's size. A width of
+3 gives 12 cycles a subblock and 3,072 a CU, which misses the budget. Width 6
+needs 1.5 patch rows a cycle, more than one row a cycle from two banks of
+row words can give, so the window is stored as tiles (see Window store). The
+RTL elaborates only HFILT_WIDTH = 6 and stops with an elaboration error
+otherwise.
 
 Cost return budget
 ~~~~~~~~~~~~~~~~~~
 
 The issue unit's output register holds a subblock vector at edge I. One spine
 stage (I + 1) and the lane's input register (I + 2) bring it into the lane.
-The lane returns the hypothesis's cost at its output register 22 cycles after
-its input register took the last subblock (I + 24). One spine stage (I + 25)
-and the cost select input register (I + 26) bring it back. The cost return is
-26 cycles against the required 30. Cost select then compares (I + 27) and
-closes the CU (I + 28), and the result output registers the result (I + 29)
-and drives it (I + 30), which is the 30-cycle result latency of the interface.
+The lane returns the hypothesis's cost at its output register 24 cycles after
+its input register took the last subblock (I + 26). One spine stage (I + 27)
+and the cost select input register (I + 28) bring it back. The cost return is
+28 cycles against the required 30. Cost select then compares (I + 29) and
+closes the CU (I + 30), and the result output registers the result (I + 31)
+and drives it (I + 32), which is the 32-cycle result latency of the
+interface.
 
 Start latency
 ~~~~~~~~~~~~~
@@ -139,13 +145,14 @@ termination compare directly.
      - Window buffer written, 0 or 1
    * - ``fill_word[7:0]``
      - in
-     - Word index in the window, 0 to 191
+     - Tile index in the window, 16 x tile row + tile column, 0 to 191
    * - ``fill_data[119:0]``
      - in
-     - 12 samples, sample k in bits 10k+9:10k
+     - One tile of 3 columns and 4 rows, sample (r, k) in bits
+       10(3r+k)+9:10(3r+k)
    * - ``subblock_valid``
      - in
-     - Subblock issue, at most once in 9 cycles
+     - Subblock issue, at most once in 6 cycles
    * - ``subblock_first``
      - in
      - First subblock of a hypothesis
@@ -200,23 +207,24 @@ Lane protocol
 
 The fields of a subblock are valid with ``subblock_valid``. A hypothesis is
 16 subblocks, the first with ``subblock_first`` and the last with
-``subblock_last``, each 9 cycles after the one before. The next hypothesis
-can follow at once, 9 cycles after the last subblock. ``original_block`` is
-valid with ``subblock_valid``.
+``subblock_last``, each 6 or more cycles after the one before. The next
+hypothesis can follow at once, 6 cycles after the last subblock.
+``original_block`` is valid with ``subblock_valid``.
 
-A fill writes word ``fill_word`` of buffer ``fill_buffer``. The top never
-writes the buffer that the lane is reading; if it did, the written word would
+A fill writes tile ``fill_word`` of buffer ``fill_buffer``. The top never
+writes the buffer that the lane is reading; if it did, the written tile would
 be stored and the read data would be undefined. The top issues no subblock
 within 10 cycles after the last fill of its buffer (a CU starts 24 cycles
 after its last input at the earliest), and fills no buffer within 12 cycles
 after the last subblock that reads it (the buffer is released when its CU
-closes, 28 cycles after the last issue). A reset of the lane does not clear
-the window memories; the top loads a new window after any core reset. The
-first subblock that the lane takes after its reset is the one at the third
-edge after ``core_rst_n`` rises at its port, since the lane's own
+closes, 30 cycles after the last issue, while the lane's last read of the
+buffer is at its edge 7, 9 cycles after the issue). A reset of the lane does
+not clear the window memories; the top loads a new window after any core
+reset. The first subblock that the lane takes after its reset is the one at
+the third edge after ``core_rst_n`` rises at its port, since the lane's own
 synchronizer releases after two edges.
 
-The lane adds each subblock's SATD to the hypothesis's sum 20 edges after its
+The lane adds each subblock's SATD to the hypothesis's sum 22 edges after its
 input register took the subblock, and at the next edge sets the hypothesis's
 abort bit if that sum is not less than the value on ``best_cost`` in the
 cycle before that edge. Once the bit is set, later subblocks of the
@@ -224,7 +232,7 @@ hypothesis are not added, so an aborted hypothesis returns ``cost_abort`` = 1
 with ``cost_satd`` equal to its sum up to and including the subblock that set
 the bit. This includes the last subblock, in which case the sum is complete.
 
-``cost_valid`` rises exactly 22 cycles after the lane's input register took
+``cost_valid`` rises exactly 24 cycles after the lane's input register took
 the hypothesis's last subblock, once for each hypothesis, with the
 hypothesis's ``subblock_id`` on ``cost_id``. A lane that receives no
 subblocks returns nothing. The latency is ``LANE_LATENCY`` in the package
@@ -233,39 +241,139 @@ subblocks returns nothing. The latency is ``LANE_LATENCY`` in the package
 Window store
 ~~~~~~~~~~~~
 
+The window is stored as tiles of 3 columns and 4 rows, 16 tile columns by 12
+tile rows. Tile (t, c) holds window samples x = 3c + k and y = 4t + r for
+k = 0 to 2 and r = 0 to 3, with sample (r, k) in bits 10(3r+k)+9:10(3r+k) of
+its word. It is word 16t + c of the window, which is also its order in the
+reference stream.
+
 Each lane has four ``fakeram_256x128`` memories behind ``window_ram``
 wrappers: buffer 0 bank 0, buffer 0 bank 1, buffer 1 bank 0, buffer 1 bank 1.
-Bank 0 holds the even words of each row (words 0 and 2) and bank 1 the odd
-ones (1 and 3), at address 2 y + (w >> 1) for word w of row y, so 96 of the
-256 words are used. A 9-sample span starting at px lies in word px / 12 and,
-when px mod 12 exceeds 3, the next word, so it always lies in one even and one
-odd word and one row is read a cycle from the two banks of a buffer.
+Bank 0 holds the even tile columns and bank 1 the odd ones, tile (t, c) at
+address 8t + floor(c / 2) of bank c mod 2. For word w that is address w >> 1
+of bank w[0], so the fill needs no other decode. 96 of the 256 words of each
+memory are used, and bits 127:120 are written as zero.
+
+Read schedule
+~~~~~~~~~~~~~
+
+The patch of a subblock with origin (px, py) is the 9x9 block of window
+samples from (px, py). It starts in tile column c0 = floor(px / 3) at column
+offset o = px mod 3, and in tile row t0 = floor(py / 4) at row offset
+m = py mod 4. Its 9 columns lie in tile columns c0 to c0 + 2 when o = 0 and
+c0 to c0 + 3 otherwise; its 9 rows always lie in tile rows t0 to t0 + 2, of
+which tile row t0 gives 4 - m patch rows, t0 + 1 four and t0 + 2 m + 1.
+
+A subblock is read in 6 cycles, two for each tile row i = 0, 1, 2. Read
+cycle 2i reads tile columns c0 and c0 + 1 of tile row t0 + i, and read cycle
+2i + 1 reads c0 + 2 and c0 + 3. Two adjacent tile columns always lie in
+different banks, so each cycle reads one word from each bank of the buffer:
+for tile columns c and c + 1 of tile row t, bank 0 reads address
+8t + ceil(c / 2) and bank 1 address 8t + floor(c / 2). Where c0 + 3 is 16
+(only for px = 39, where o = 0 and that tile is not used) bank 0 reads an
+address of the next tile row, and the data are dropped. The order of the
+two words in a cycle is swapped when c0 is odd.
+
+The table gives, for each row offset, the patch rows that each tile row
+yields (tile row i row r is patch row 4i + r - m).
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - Tile row 0
+     - Tile row 1
+     - Tile row 2
+   * - 0
+     - 0 to 3
+     - 4 to 7
+     - 8
+   * - 1
+     - 0 to 2
+     - 3 to 6
+     - 7, 8
+   * - 2
+     - 0, 1
+     - 2 to 5
+     - 6 to 8
+   * - 3
+     - 0
+     - 1 to 4
+     - 5 to 8
+
+The horizontal filter takes the patch rows in three groups of three (rows
+0 to 2, 3 to 5 and 6 to 8), two cycles a group, one half of the output
+columns (0 and 1, then 2 and 3) a cycle. Group 0 waits for tile row 1, since
+with m = 2 or 3 tile row 0 does not hold row 2, and group 1 for tile row 2,
+since with m = 3 row 5 is there. The schedule below is the same for every
+origin, and the filter is busy in every cycle when subblocks follow at the
+6-cycle step.
 
 Lane pipeline
 ~~~~~~~~~~~~~
 
 The stages of a subblock, counted from the edge at which the input register
-takes it (edge 0):
+takes it (edge 0). Read cycle t and group g are as above, and s is the
+subblock's parity, which alternates with every subblock that the lane takes.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 84
 
    * - Edges
      - Stage
-   * - 1 to 9
-     - Row addresses of rows 0 to 8 at both banks of the buffer
-   * - 2 to 10
-     - Sample aligner: the two words of a row are joined and shifted to the
-       9 samples at px, in the same cycle as the read
-   * - 3 to 13
-     - Horizontal filter, 4 outputs a cycle, phase fx
-   * - 9 to 16
-     - Vertical filter over a line buffer of 6 rows of 4 columns, phase fy,
-       rounding and clipping
-   * - 13 to 19
-     - Difference, 4x4 Hadamard, absolute sum, rounding
-   * - 20 to 22
-     - Accumulation over the hypothesis, abort compare, output register
+   * - 1 to 6
+     - Addresses of read cycle t = 0 to 5 at both banks of the buffer
+       (edge 1 + t); the memories take them at the next edge
+   * - 3, 5, 7
+     - First-pair register: the two tiles of read cycle 2i, with the buffer
+       selected and their order set
+   * - 4, 6, 8
+     - Aligner: the two tiles of read cycle 2i + 1 joined with the first
+       pair to 4 rows of 12 samples, cut to the 9 samples from column o, and
+       written into the row buffer as patch rows 4i + r - m (those from 0 to
+       8), in the same cycle as the read
+   * - 7 to 12
+     - Horizontal sum register, group g and half h at edge 7 + 2g + h,
+       6 outputs a cycle, phase fx
+   * - 8 to 13
+     - Horizontal row store, bank s: the sum added and shifted, 3 rows of 2
+       columns a cycle
+   * - 13 to 16
+     - Vertical sum register, output row y at edge 13 + y from rows y to
+       y + 5 of bank s, phase fy
+   * - 14 to 17
+     - Prediction register: rounding and clipping
+   * - 15 to 18
+     - Difference and row transform, one row a cycle
+   * - 16 to 19
+     - Column transform, accumulated over the 4 rows
+   * - 20
+     - Absolute sums of the two halves
+   * - 21
+     - Subblock SATD with rounding
+   * - 22
+     - Hypothesis sum
+   * - 23
+     - Abort bit set by the compare with ``best_cost``
+   * - 24
+     - Cost port register (for the last subblock)
+
+The row buffer holds 9 patch rows of 9 samples and is not double-buffered:
+the next subblock's tile row 0 (its edge 4, at the earliest this subblock's
+edge 10) writes only rows 0 to 3, which the filter last read at edge 10, and
+its tile row 1 (edge 12 at the earliest) writes rows from 1 to 7, which the
+filter last read at edge 12 at the latest. A register samples the buffer before a write at
+the same edge. The horizontal row store is double-buffered by subblock
+parity, 2 x 9 rows of 4 values, because the vertical filter still reads
+rows 2 to 8 at edges 15 and 16 while the next subblock writes its rows 0
+to 2 at its edges 8 and 9.
+
+The original block of a subblock is kept in three registers: the input
+register (edge 0), a held copy (edge 6) and the transform register (edge 12),
+which the row transforms read one row a cycle. The next two subblocks'
+blocks arrive at edges 6 and 12, so the subblock's block would be overwritten
+in a store of two.
 
 Each filter reduces its six products to a sum word and a carry word in one
 stage and adds them in the next. The negative taps multiply the complemented
@@ -275,8 +383,9 @@ adding to 64, which the phase table of the interface keeps.
 
 The window read and the aligner share one cycle: 240 ps of memory
 clock-to-output (218 ps plus the 10% derate for a typical-only model), about
-120 ps of aligner and buffer select, 80 ps of wire, 30 ps of setup and 25 ps
-of uncertainty leave about 340 ps of the 841.75 ps period.
+120 ps of buffer select, tile order, column cut and row select, 80 ps of
+wire, 30 ps of setup and 25 ps of uncertainty leave about 340 ps of the
+841.75 ps period.
 
 Early termination
 ~~~~~~~~~~~~~~~~~
@@ -284,12 +393,21 @@ Early termination
 The accumulator compares its partial SATD with ``best_cost`` after each
 subblock and sets the hypothesis's abort bit when the partial SATD is not less
 than the best cost. Because SATD only grows and the rate term is not negative,
-an aborted hypothesis could not have won. Two hypotheses are in a lane's
-pipeline at once (the last subblocks of one and the first rows of the next),
-so the abort bit travels with its hypothesis: each stage is clock-gated by the
-bit of the hypothesis that it holds, and the read stage starts each
-hypothesis with the bit clear. The aborted hypothesis still returns its
-``cost_valid`` at the fixed latency, with ``cost_abort`` set.
+an aborted hypothesis could not have won.
+
+Two hypotheses are in a lane's pipeline at once (the last subblocks of one and
+the first reads of the next), and the row buffer and the horizontal row store
+can hold rows of both. The abort bits are therefore indexed by hypothesis
+parity, and every stage register, row-buffer entry and horizontal-row entry is
+written only when the bit of the hypothesis whose data are being written is
+clear. The parity travels with the data through the lane's control pipeline,
+so a stage never takes its enable from the hypothesis that it held before.
+Entries of an aborted hypothesis are left as they are and never read for
+another hypothesis, because every row that a subblock reads was written for
+that subblock. The read stage starts each hypothesis with its bit clear. The
+accumulator's output register and the cost port are never gated by the bit,
+so the aborted hypothesis still returns its ``cost_valid`` at the fixed
+latency, with ``cost_abort`` set.
 
 Top units
 ---------
@@ -363,8 +481,8 @@ Best cost
 The best-cost register is replicated: one copy stands in the spine beside each
 lane's ``best_cost`` pins, every copy loads the same next value on the same
 edge, and synthesis keeps the copies. Cost select registers the
-lambda-adjusted costs, each with its SATD beside it, at I + 26 and the
-compares of the round at I + 27, so the update path at I + 28 is a select
+lambda-adjusted costs, each with its SATD beside it, at I + 28 and the
+compares of the round at I + 29, so the update path at I + 30 is a select
 plus up to 300 um of wire to the farthest copy. Its budget is the period less
 the select (about 100 ps), the register's clock-to-output and setup and the
 uncertainty (about 60, 30 and 25 ps), which leaves about 600 ps for wire
@@ -693,6 +811,12 @@ are:
      - 418.662 x 204.39 (85,570 um2)
      - 417.582 x 203.31 (84,899 um2)
 
+
+The freeze was lifted for the change of ``HFILT_WIDTH`` from 4 to 6, because
+the synthesis report of the routed lane gave 13,059 cells at width 4 against
+the 26,000 planned. The window is stored as tiles, the lane's datapath and
+control were rebuilt for the 6-cycle step, and the top runs at that step.
+The width-4 figures are kept in the run records as history.
 
 Changes after the freeze:
 

@@ -3,7 +3,7 @@
 package axinite_pkg;
 
   // sizing
-  localparam int HFILT_WIDTH = 4;
+  localparam int HFILT_WIDTH = 6;
   localparam int SUBBLOCK_CYCLES = (36 + HFILT_WIDTH - 1) / HFILT_WIDTH;
   localparam int LANES = 4;
 
@@ -18,10 +18,10 @@ package axinite_pkg;
   localparam int DISTANCE_BITS = 10;
 
   // fixed latencies in core_clk cycles
-  localparam int LANE_LATENCY = 22;
+  localparam int LANE_LATENCY = 24;
   localparam int SPINE_STAGES = 1;
-  localparam int COST_RETURN_CYCLES = 26;
-  localparam int RESULT_LATENCY = 30;
+  localparam int COST_RETURN_CYCLES = 28;
+  localparam int RESULT_LATENCY = 32;
   localparam int START_LATENCY = 24;
 
   // scan chains
