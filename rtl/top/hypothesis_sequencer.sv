@@ -64,17 +64,26 @@ module hypothesis_sequencer
   // setup registers of the motion field one a cycle from SETUP_PICK, which is the
   // count of the start decision. The first entry loads with the CU's own
   // registers at CU_BEGIN, which is the earliest edge at which the running CU no
-  // longer reads them; the others follow on the next three edges, still well
-  // before the first issue reads them.
+  // longer reads them; the others follow on the next three edges. Candidate 0's
+  // y entry, loaded one edge after the begin, reaches the vector register
+  // FIELD_STAGES edges later, which is the edge before the first issue.
   localparam logic [3:0] SETUP_PICK = 4'd0;
   localparam logic [3:0] SETUP_STAGES = 4'd6;
   localparam logic [3:0] CU_BEGIN = 4'd6;
   localparam logic [3:0] SETUP_LAST = 4'd9;
+  localparam int FIELD_STAGES = 4;
 
-  // A new CU may begin once the last step of the running CU has reached this
-  // phase, so that its first step starts on the last issue edge or later.
-  localparam logic [3:0] BEGIN_PHASE = 4'(SUBBLOCK_CYCLES) - CU_BEGIN - 4'd1;
+  // A new CU may begin on the last issue edge of the running CU or later, so it
+  // is decided at most CU_BEGIN edges before that issue: from this phase of the
+  // last round's subblock 14 on.
   localparam logic [3:0] ISSUE_PHASE = 4'(SUBBLOCK_CYCLES - 1);
+  localparam logic [3:0] BEGIN_PHASE = 4'(2 * SUBBLOCK_CYCLES - 1) - CU_BEGIN;
+
+  // A start that finds the engine idle waits START_WAIT cycles before its
+  // decision, so that its first issue comes START_CYCLES edges after the
+  // transfer, the engine's share of the start latency.
+  localparam int START_CYCLES = 16;
+  localparam logic [1:0] START_WAIT = 2'(START_CYCLES - 1 - int'(CU_BEGIN) - SUBBLOCK_CYCLES);
 
   // pending start
   logic                       pending_valid;
@@ -95,6 +104,8 @@ module hypothesis_sequencer
   // setup and step control
   logic [3:0]                 setup_count;
   logic [3:0]                 setup_count_next;
+  logic [1:0]                 start_wait;
+  logic                       closing;
   logic                       setup_begin;
   logic                       cu_begin;
   logic                       setup_done;
@@ -149,12 +160,23 @@ module hypothesis_sequencer
       pending_valid <= 1'b0;
   end
 
+  // count the cycles since the transfer
+  always_ff @(posedge core_clk) begin
+    if (reset || (start_valid && start_ready))
+      start_wait <= 2'd0;
+    else if (start_wait != START_WAIT)
+      start_wait <= start_wait + 2'd1;
+  end
+
   // decide the start
   assign last_round = cu_no_window ? 4'd0 : (cu_two ? 4'd15 : 4'd7);
   assign last_step = (round == last_round) && (step_subblock == 4'd15);
+  assign closing = (round == last_round)
+                   && ((step_subblock == 4'd15) || ((step_subblock == 4'd14) && (step_phase >= BEGIN_PHASE)));
   assign setup_begin = pending_valid
                        && (setup_count == 4'd0)
-                       && (!step_running || (last_step && (step_phase >= BEGIN_PHASE)));
+                       && (start_wait == START_WAIT)
+                       && (!step_running || closing);
 
   // count the setup
   always_comb begin
@@ -318,6 +340,15 @@ module hypothesis_sequencer
 
   assign lambda_value = pending_lambda;
 
+  // The start decision, the start wait and the first vector of a CU are
+  // scheduled for this step length only.
+  if (int'(CU_BEGIN) <= int'(ISSUE_PHASE) || int'(CU_BEGIN) > int'(ISSUE_PHASE) + SUBBLOCK_CYCLES
+      || START_CYCLES - 1 - int'(CU_BEGIN) - SUBBLOCK_CYCLES < 0
+      || START_CYCLES - 1 - int'(CU_BEGIN) - SUBBLOCK_CYCLES > 3
+      || FIELD_STAGES + 2 > SUBBLOCK_CYCLES) begin : g_step_check
+    $fatal(1, "the CU begin is not scheduled for %0d cycles a subblock", SUBBLOCK_CYCLES);
+  end
+
 `ifndef SYNTHESIS
   // The assertions start at the first reset: before it, the registers
   // hold whatever power-up gave them
@@ -336,6 +367,26 @@ module hypothesis_sequencer
   // a CU begins only on or after the last issue of the one before
   begin_after_last: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     cu_begin |-> !step_running || issue_cu_last);
+
+  // issues are exactly one step apart within a CU
+  logic [SUBBLOCK_CYCLES-2:0] issue_history;
+  logic [SUBBLOCK_CYCLES-1:0] open_history;
+
+  always @(posedge core_clk) begin
+    if (reset) begin
+      issue_history <= '0;
+      open_history <= '0;
+    end else begin
+      issue_history <= {issue_history[SUBBLOCK_CYCLES-3:0], issue};
+      open_history <= {open_history[SUBBLOCK_CYCLES-2:0], issue && !issue_cu_last};
+    end
+  end
+
+  issue_spacing: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
+    open_history[SUBBLOCK_CYCLES-1] |-> issue);
+
+  issue_alone: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
+    issue |-> !(|issue_history));
 
   // the decoded flags match the count and the step
   begin_decoded: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)

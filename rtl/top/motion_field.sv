@@ -341,9 +341,9 @@ module motion_field
   end
 
   // The stages below run on every edge. The subblock, round and candidate
-  // registers hold for the 9 cycles of a step, the round's candidate follows the
-  // round one edge later and the offsets two edges later, so each stage settles
-  // long before the issue edge.
+  // registers hold for the 6 cycles of a step. The vector register follows a
+  // new subblock or a new round's offsets after three edges and a new
+  // candidate after four, so it settles by the edge before the issue.
   assign column = subblock[1:0];
   assign row = subblock[3:2];
 
