@@ -143,6 +143,21 @@ module original_buffer (
     @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     release_valid |-> slot_taken[release_slot] && rows_complete[release_slot]
   );
+
+  // a row is never written in a read cycle
+  write_outside_read : assert property (
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
+    write_now |-> !original_read
+  );
+
+  // a waiting row is written within five cycles
+  int pending_wait;
+  always @(posedge core_clk) pending_wait <= (pending_valid && !write_now) ? pending_wait + 1 : 0;
+
+  write_gets_through : assert property (
+    @(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
+    pending_wait < 5
+  );
 `endif
 
 endmodule

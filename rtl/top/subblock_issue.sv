@@ -44,7 +44,9 @@ module subblock_issue
 
   // Rows are asked for in phases 0 to 3 of a step. The request register loads
   // at the end of phase r, the memory samples it one edge later, and the row
-  // is on original_read_data only in phase 2 + r.
+  // is on original_read_data only in phase 2 + r. The last row is taken on the
+  // issue edge, and the memory is free for the original stream in phases 5
+  // and 0.
   localparam logic [3:0] LAST_READ_PHASE = 4'd3;
   localparam logic [3:0] FIRST_TAKE_PHASE = 4'd2;
   localparam logic [3:0] LAST_TAKE_PHASE = 4'd5;
@@ -113,17 +115,42 @@ module subblock_issue
     end
   end
 
-  // patches of issued subblocks lie in the window
-  for (genvar lane = 0; lane < LANES; lane++) begin : range
+  // The block of a subblock is complete on its issue edge.
+  if (LAST_TAKE_PHASE != 4'(SUBBLOCK_CYCLES - 1)) begin : g_step_check
+    $fatal(1, "the original block is not read for %0d cycles a subblock", SUBBLOCK_CYCLES);
+  end
+
 `ifndef SYNTHESIS
   // The assertions start at the first reset: before it, the registers
   // hold whatever power-up gave them
   bit reset_seen = 1'b0;
   always @(posedge core_clk) if (reset) reset_seen <= 1'b1;
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : range
+    logic [SUBBLOCK_CYCLES-2:0] valid_history;
+
+    always @(posedge core_clk) valid_history <= reset ? '0 : {valid_history[SUBBLOCK_CYCLES-3:0], subblock_valid[lane]};
+
+    // patches of issued subblocks lie in the window
     patch_in_window: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
       subblock_valid[lane] |-> subblock_x[6*lane +: 6] <= 6'd39 && subblock_y[6*lane +: 6] <= 6'd39);
-`endif
+
+    // a lane takes at most one subblock a step
+    subblock_step: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
+      subblock_valid[lane] |-> !(|valid_history));
   end
+
+  // the four rows are read in four cycles, which leave the memory two free
+  // cycles a step for the original stream
+  logic [3:0] read_history;
+  always @(posedge core_clk) read_history <= reset ? '0 : {read_history[2:0], original_read};
+
+  read_burst: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
+    &read_history |-> !original_read);
+
+  // the last row of a block is taken on its issue edge
+  block_taken: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
+    issue |-> take && take_row == 2'd3);
+`endif
 
 endmodule
