@@ -199,7 +199,7 @@ module cost_select
   end
 
   // The return flag is decoded a cycle early into a register, because it
-  // enables the whole input register. Rounds are 144 cycles apart, so the count
+  // enables the whole input register. Rounds are 96 cycles apart, so the count
   // is never reloaded in that cycle.
   always_ff @(posedge core_clk) begin
     if (reset)
@@ -459,6 +459,17 @@ module cost_select
   // the close ends before the next CU's last issue
   close_in_order: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     issue_cu_last |-> close_count == '0);
+
+  // a round's costs reach the input register COST_RETURN_CYCLES after its last issue
+  logic [COST_RETURN_CYCLES-2:0] last_history;
+  always @(posedge core_clk) last_history <= reset ? '0 : {last_history[COST_RETURN_CYCLES-3:0], (|subblock_valid) && subblock_last};
+
+  return_timed: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
+    return_now == last_history[COST_RETURN_CYCLES-2]);
+
+  // the counts hold the return and the close, and a round ends before the next returns
+  counts_fit: assert property (@(posedge core_clk)
+    COST_RETURN_CYCLES + 2 < 32 && COST_RETURN_CYCLES + 2 < 16 * SUBBLOCK_CYCLES);
 `endif
 
 endmodule

@@ -214,12 +214,18 @@ module search_engine
     .done_original_slot (done_original_slot)
   );
 
+`ifndef SYNTHESIS
   // return budget matches the spine and lane latencies
   return_budget: assert property (@(posedge core_clk)
     COST_RETURN_CYCLES == 2 * SPINE_STAGES + LANE_LATENCY + 2);
 
+  // costs return within the required 30 cycles
+  return_limit: assert property (@(posedge core_clk)
+    COST_RETURN_CYCLES <= 30);
+
   // the close leaves the result output one edge to store and one to drive
   result_budget: assert property (@(posedge core_clk)
     RESULT_LATENCY == COST_RETURN_CYCLES + 4);
+`endif
 
 endmodule
