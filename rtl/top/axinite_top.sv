@@ -569,4 +569,49 @@ module axinite_top
   // the top's own chains are stitched by the flow
   assign scan_out[SCAN_CHAINS-1:4*LANES] = '0;
 
+`ifndef SYNTHESIS
+  // The assertions start at the first reset: before it, the registers
+  // hold whatever power-up gave them
+  bit reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_reset_n) reset_seen <= 1'b1;
+
+  // A lane's window memories are single-ported: a buffer is filled only more
+  // than 12 cycles after the last subblock that reads it, and read only more
+  // than 10 cycles after its last fill. Both buses pass one spine stage.
+  localparam int FILL_AFTER_READ = 13;
+  localparam int READ_AFTER_FILL = 11;
+  localparam int SPACING_LIMIT = 255;
+
+  logic [1:0] buffer_read;
+  logic [1:0] buffer_filled;
+  int         since_read [2];
+  int         since_fill [2];
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_spacing
+    assign buffer_read[buffer] = (|subblock_valid) && (subblock_buffer == 1'(buffer));
+    assign buffer_filled[buffer] = fill_valid && (fill_buffer == 1'(buffer));
+
+    // count the cycles since the last read and fill
+    always @(posedge core_clk) begin
+      if (!core_reset_n || buffer_read[buffer])
+        since_read[buffer] <= !core_reset_n ? SPACING_LIMIT : 1;
+      else if (since_read[buffer] < SPACING_LIMIT)
+        since_read[buffer] <= since_read[buffer] + 1;
+    end
+
+    always @(posedge core_clk) begin
+      if (!core_reset_n || buffer_filled[buffer])
+        since_fill[buffer] <= !core_reset_n ? SPACING_LIMIT : 1;
+      else if (since_fill[buffer] < SPACING_LIMIT)
+        since_fill[buffer] <= since_fill[buffer] + 1;
+    end
+
+    fill_after_read: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
+      buffer_filled[buffer] |-> !buffer_read[buffer] && since_read[buffer] >= FILL_AFTER_READ);
+
+    read_after_fill: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
+      buffer_read[buffer] |-> !buffer_filled[buffer] && since_fill[buffer] >= READ_AFTER_FILL);
+  end
+`endif
+
 endmodule
