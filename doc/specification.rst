@@ -334,18 +334,18 @@ subblock's parity, which alternates with every subblock that the lane takes.
        written into the row buffer as patch rows 4i + r - m (those from 0 to
        8), in the same cycle as the read
    * - 7 to 12
-     - Horizontal sum register, group g and half h at edge 7 + 2g + h,
-       6 outputs a cycle, phase fx
+     - Horizontal input register, group g and half h at edge 7 + 2g + h:
+       rows 3g to 3g + 2, samples 2h to 2h + 6
    * - 8 to 13
+     - Horizontal sum register, 6 outputs a cycle, phase fx
+   * - 9 to 14
      - Horizontal row store, bank s: the sum added and shifted, 3 rows of 2
        columns a cycle
-   * - 13 to 16
-     - Vertical sum register, output row y at edge 13 + y from rows y to
-       y + 5 of bank s, phase fy
    * - 14 to 17
-     - Prediction register: rounding and clipping
+     - Vertical sum register, output row y at edge 14 + y from rows y to
+       y + 5 of bank s, phase fy
    * - 15 to 18
-     - Difference and row transform, one row a cycle
+     - Rounding and clipping, difference and row transform, one row a cycle
    * - 16 to 19
      - Column transform, accumulated over the 4 rows
    * - 20
@@ -366,8 +366,8 @@ its tile row 1 (edge 12 at the earliest) writes rows from 1 to 7, which the
 filter last read at edge 12 at the latest. A register samples the buffer before a write at
 the same edge. The horizontal row store is double-buffered by subblock
 parity, 2 x 9 rows of 4 values, because the vertical filter still reads
-rows 2 to 8 at edges 15 and 16 while the next subblock writes its rows 0
-to 2 at its edges 8 and 9.
+rows 2 to 8 at edges 16 and 17 while the next subblock writes its rows 0
+to 2 at its edges 9 and 10.
 
 The original block of a subblock is kept in three registers: the input
 register (edge 0), a held copy (edge 6) and the transform register (edge 12),
@@ -380,6 +380,10 @@ stage and adds them in the next. The negative taps multiply the complemented
 sample, so every product is positive, and a constant correction restores the
 sum. The vertical filter's correction relies on the taps of every phase
 adding to 64, which the phase table of the interface keeps.
+
+The horizontal input register keeps the group and half selects out of the
+filter's sum path, and the vertical filter's rounding shares a cycle with
+the row transform, so the lane's latency stays at 24 edges.
 
 The window read and the aligner share one cycle: 240 ps of memory
 clock-to-output (218 ps plus the 10% derate for a typical-only model), about

@@ -1,13 +1,13 @@
 # Lane floorplan settings
 
-# Outline, set from the first full pass. That pass routed the lane with
-# 2,417 um2 of cells with taps beside 5,618 um2 of memories, 46.3% of the
-# earlier 17,354 um2 core. 52% needs a core of about 15,450 um2. The die is
-# 172.8 x 90.72 um (1.9:1), and the core keeps 0.54 um on every side, so it
-# is 3,180 sites by 332 rows (15,393 um2). The 84 um memories still fit the
-# 89.64 um core height with their row halos.
-export DIE_AREA = 0 0 172.8 90.72
-export CORE_AREA = 0.54 0.54 172.26 90.18
+# Outline, from the first synthesis at width 6: 3,114 um2 of cells, which
+# placement, the tree and repair take to about 3,300 um2 beside 5,618 um2 of
+# memories. 52% needs a core of about 17,150 um2. The die is 192.24 x
+# 90.72 um (2.1:1), and the core keeps 0.54 um on every side, so it is 3,540
+# sites by 332 rows (17,136 um2). The 84 um memories still fit the 89.64 um
+# core height with their row halos.
+export DIE_AREA = 0 0 192.24 90.72
+export CORE_AREA = 0.54 0.54 191.7 90.18
 
 # Utilization of the routed lane, cells with taps and memories over the
 # core. The tree and repair are to add about 15% to the placed cell area.

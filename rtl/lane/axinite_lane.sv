@@ -61,19 +61,29 @@ module axinite_lane
   logic [1:0]         abort_clear;
   logic               read_enable;
   logic               read_buffer;
-  logic [5:0]         read_y;
-  logic [1:0]         read_word;
-  logic [3:0]         read_offset;
-  logic               aligned_load;
+  logic [7:0]         read_address_even;
+  logic [7:0]         read_address_odd;
+  logic               fetch_swap;
+  logic [1:0]         fetch_offset;
+  logic [1:0]         fetch_row_offset;
+  logic               first_load;
+  logic [8:0]         row_write;
   logic               horizontal_taps_load;
   logic [3:0]         phase_x;
+  logic [1:0]         filter_group;
+  logic               filter_half;
+  logic               horizontal_input_load;
   logic               horizontal_sum_load;
-  logic               horizontal_row_load;
-  logic               line_load;
+  logic               store_load;
+  logic               store_bank;
+  logic [1:0]         store_group;
+  logic               store_half;
   logic               vertical_taps_load;
   logic [3:0]         phase_y;
+  logic               vertical_bank;
+  logic [1:0]         vertical_row;
   logic               vertical_sum_load;
-  logic               prediction_load;
+  logic               original_hold_load;
   logic               original_load;
   logic               row_transform_load;
   logic [1:0]         prediction_index;
@@ -103,19 +113,29 @@ module axinite_lane
     .abort_clear           (abort_clear),
     .read_enable           (read_enable),
     .read_buffer           (read_buffer),
-    .read_y                (read_y),
-    .read_word             (read_word),
-    .read_offset           (read_offset),
-    .aligned_load          (aligned_load),
+    .read_address_even     (read_address_even),
+    .read_address_odd      (read_address_odd),
+    .fetch_swap            (fetch_swap),
+    .fetch_offset          (fetch_offset),
+    .fetch_row_offset      (fetch_row_offset),
+    .first_load            (first_load),
+    .row_write             (row_write),
     .horizontal_taps_load  (horizontal_taps_load),
     .phase_x               (phase_x),
+    .filter_group          (filter_group),
+    .filter_half           (filter_half),
+    .horizontal_input_load (horizontal_input_load),
     .horizontal_sum_load   (horizontal_sum_load),
-    .horizontal_row_load   (horizontal_row_load),
-    .line_load             (line_load),
+    .store_load            (store_load),
+    .store_bank            (store_bank),
+    .store_group           (store_group),
+    .store_half            (store_half),
     .vertical_taps_load    (vertical_taps_load),
     .phase_y               (phase_y),
+    .vertical_bank         (vertical_bank),
+    .vertical_row          (vertical_row),
     .vertical_sum_load     (vertical_sum_load),
-    .prediction_load       (prediction_load),
+    .original_hold_load    (original_hold_load),
     .original_load         (original_load),
     .row_transform_load    (row_transform_load),
     .prediction_index      (prediction_index),
@@ -130,67 +150,74 @@ module axinite_lane
   );
 
   // Window store
-  logic [WORD_SAMPLES*SAMPLE_BITS-1:0] even_word;
-  logic [WORD_SAMPLES*SAMPLE_BITS-1:0] odd_word;
+  logic [WORD_SAMPLES*SAMPLE_BITS-1:0] even_tile;
+  logic [WORD_SAMPLES*SAMPLE_BITS-1:0] odd_tile;
 
   window_store u_window (
-    .clk         (core_clk),
-    .reset_n     (reset_n),
-    .test_mode   (test_mode),
-    .fill_valid  (fill_valid),
-    .fill_buffer (fill_buffer),
-    .fill_word   (fill_word),
-    .fill_data   (fill_data),
-    .read_enable (read_enable),
-    .read_buffer (read_buffer),
-    .read_y      (read_y),
-    .read_word   (read_word),
-    .even_word   (even_word),
-    .odd_word    (odd_word)
+    .clk               (core_clk),
+    .reset_n           (reset_n),
+    .test_mode         (test_mode),
+    .fill_valid        (fill_valid),
+    .fill_buffer       (fill_buffer),
+    .fill_word         (fill_word),
+    .fill_data         (fill_data),
+    .read_enable       (read_enable),
+    .read_buffer       (read_buffer),
+    .read_address_even (read_address_even),
+    .read_address_odd  (read_address_odd),
+    .even_tile         (even_tile),
+    .odd_tile          (odd_tile)
   );
 
-  // Sample aligner
-  logic [9*SAMPLE_BITS-1:0] aligned_samples;
+  // Aligner and row buffer
+  logic [9*9*SAMPLE_BITS-1:0] patch_rows;
 
   sample_aligner u_aligner (
-    .clk             (core_clk),
-    .test_mode       (test_mode),
-    .read_enable     (read_enable),
-    .read_swap       (read_word[0]),
-    .read_offset     (read_offset),
-    .even_word       (even_word),
-    .odd_word        (odd_word),
-    .aligned_load    (aligned_load),
-    .aligned_samples (aligned_samples)
+    .clk              (core_clk),
+    .test_mode        (test_mode),
+    .even_tile        (even_tile),
+    .odd_tile         (odd_tile),
+    .fetch_swap       (fetch_swap),
+    .fetch_offset     (fetch_offset),
+    .fetch_row_offset (fetch_row_offset),
+    .first_load       (first_load),
+    .row_write        (row_write),
+    .patch_rows       (patch_rows)
   );
 
   // Horizontal filter
-  logic [HFILT_WIDTH*16-1:0] horizontal_row;
+  logic [HFILT_WIDTH*16-1:0] horizontal_values;
 
   horizontal_filter u_horizontal (
-    .clk             (core_clk),
-    .test_mode       (test_mode),
-    .taps_load       (horizontal_taps_load),
-    .phase_x         (phase_x),
-    .aligned_samples (aligned_samples),
-    .sum_load        (horizontal_sum_load),
-    .row_load        (horizontal_row_load),
-    .horizontal_row  (horizontal_row)
+    .clk               (core_clk),
+    .test_mode         (test_mode),
+    .taps_load         (horizontal_taps_load),
+    .phase_x           (phase_x),
+    .patch_rows        (patch_rows),
+    .row_group         (filter_group),
+    .half              (filter_half),
+    .input_load        (horizontal_input_load),
+    .sum_load          (horizontal_sum_load),
+    .horizontal_values (horizontal_values)
   );
 
   // Vertical filter
   logic [4*SAMPLE_BITS-1:0] prediction_row;
 
   vertical_filter u_vertical (
-    .clk             (core_clk),
-    .test_mode       (test_mode),
-    .line_load       (line_load),
-    .horizontal_row  (horizontal_row),
-    .taps_load       (vertical_taps_load),
-    .phase_y         (phase_y),
-    .sum_load        (vertical_sum_load),
-    .prediction_load (prediction_load),
-    .prediction_row  (prediction_row)
+    .clk               (core_clk),
+    .test_mode         (test_mode),
+    .store_load        (store_load),
+    .store_bank        (store_bank),
+    .store_group       (store_group),
+    .store_half        (store_half),
+    .horizontal_values (horizontal_values),
+    .taps_load         (vertical_taps_load),
+    .phase_y           (phase_y),
+    .read_bank         (vertical_bank),
+    .read_row          (vertical_row),
+    .sum_load          (vertical_sum_load),
+    .prediction_row    (prediction_row)
   );
 
   // SATD
@@ -201,6 +228,7 @@ module axinite_lane
     .test_mode             (test_mode),
     .subblock_valid        (subblock_valid),
     .original_block        (original_block),
+    .original_hold_load    (original_hold_load),
     .original_load         (original_load),
     .prediction_row        (prediction_row),
     .prediction_index      (prediction_index),
@@ -231,9 +259,9 @@ module axinite_lane
     .cost_id              (cost_id)
   );
 
-  // The stages below return a cost 22 edges after the input register takes
+  // The stages above return a cost 24 edges after the input register takes
   // the last subblock, which the top expects as LANE_LATENCY
-  localparam int PIPELINE_LATENCY = 22;
+  localparam int PIPELINE_LATENCY = 24;
 
   if (PIPELINE_LATENCY != LANE_LATENCY) begin : g_latency_check
     $fatal(1, "lane pipeline latency %0d differs from LANE_LATENCY %0d", PIPELINE_LATENCY, LANE_LATENCY);

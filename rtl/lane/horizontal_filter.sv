@@ -8,25 +8,33 @@ module horizontal_filter
   input  logic                       clk,
   input  logic                       test_mode,
 
-  // phase of the subblock, taken before its first row
+  // phase of the subblock, taken before its first group
   input  logic                       taps_load,
   input  logic [3:0]                 phase_x,
 
-  // aligned patch row
-  input  logic [9*SAMPLE_BITS-1:0]   aligned_samples,
+  // patch rows 0 to 8 from the row buffer
+  input  logic [9*9*SAMPLE_BITS-1:0] patch_rows,
 
-  // H[r][c] for c = 0 to 3, column c in bits 16c+15:16c
+  // rows 3g to 3g + 2 (g = row_group), output columns 2h and 2h + 1, into
+  // the input register, then the sum register
+  input  logic [1:0]                 row_group,
+  input  logic                       half,
+  input  logic                       input_load,
   input  logic                       sum_load,
-  input  logic                       row_load,
-  output logic [WIDTH*16-1:0]        horizontal_row
+
+  // H[3g+k][2h+c] of unit 2k + c in bits 16(2k+c)+15:16(2k+c), from the
+  // sum register
+  output logic [WIDTH*16-1:0]        horizontal_values
 );
 
-  // One window row a cycle gives 4 outputs, so no other width is built
-  if (WIDTH != 4) begin : g_width_check
-    $fatal(1, "horizontal filter width %0d is not supported, only 4", WIDTH);
+  // Three rows of two columns a cycle, so no other width is built
+  if (WIDTH != 6) begin : g_width_check
+    $fatal(1, "horizontal filter width %0d is not supported, only 6", WIDTH);
   end
 
   localparam int PATCH_SAMPLES = 9;
+  localparam int GROUP_ROWS = 3;
+  localparam int HALF_SAMPLES = 7;
   localparam int SUM_BITS = 18;
   localparam int TERMS = 27;
 
@@ -127,31 +135,68 @@ module horizontal_filter
   assign correction_low = SUM_BITS'(negative_sum) | SUM_BITS'(1 << 10);
   assign correction_high = SUM_BITS'(negative_complement) << 10;
 
-  // Sum register, the products of each column in carry-save form
-  logic [PATCH_SAMPLES-1:0][SAMPLE_BITS-1:0] samples;
+  // Input register, the rows of the group and samples of the half
+  logic [8:0][PATCH_SAMPLES-1:0][SAMPLE_BITS-1:0]          rows;
+  logic [GROUP_ROWS-1:0][PATCH_SAMPLES-1:0][SAMPLE_BITS-1:0] group_rows;
+  logic [GROUP_ROWS-1:0][HALF_SAMPLES-1:0][SAMPLE_BITS-1:0]  half_next;
+  logic [GROUP_ROWS-1:0][HALF_SAMPLES-1:0][SAMPLE_BITS-1:0]  half_rows;
+  logic                                                      input_clock;
+
+  assign rows = patch_rows;
+
+  always_comb begin
+    for (int row = 0; row < GROUP_ROWS; row++) begin
+      case (row_group)
+        2'd1:    group_rows[row] = rows[row + 3];
+        2'd2:    group_rows[row] = rows[row + 6];
+        default: group_rows[row] = rows[row];
+      endcase
+      for (int index = 0; index < HALF_SAMPLES; index++)
+        half_next[row][index] = half ? group_rows[row][index + 2] : group_rows[row][index];
+    end
+  end
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_load),
+    .test_enable (test_mode),
+    .gated_clk   (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    half_rows <= half_next;
+  end
+
+  // Sum register, the products of each unit in carry-save form
+  logic [5:0][SAMPLE_BITS-1:0]               samples [WIDTH];
   logic [TERMS-1:0][SUM_BITS-1:0]            terms [WIDTH];
   logic [1:0][SUM_BITS-1:0]                  reduced [WIDTH];
   logic [SUM_BITS-1:0]                       sum_word [WIDTH];
   logic [SUM_BITS-3:0]                       carry_word [WIDTH];
   logic                                      sum_clock;
 
-  assign samples = aligned_samples;
+  // Unit 2k + c filters row k of the group at column c of the half
+  always_comb begin
+    for (int column = 0; column < WIDTH; column++)
+      for (int index = 0; index < 6; index++)
+        samples[column][index] = half_rows[column / 2][index + column % 2];
+  end
 
   always_comb begin
     for (int column = 0; column < WIDTH; column++) begin
       terms[column][0] = correction_low;
       terms[column][1] = correction_high;
       for (int position = 0; position < 7; position++)
-        terms[column][2 + position] = partial(samples[column + 2], tap2[column][position], position);
+        terms[column][2 + position] = partial(samples[column][2], tap2[column][position], position);
       for (int position = 0; position < 6; position++)
-        terms[column][9 + position] = partial(samples[column + 3], tap3[column][position], position);
+        terms[column][9 + position] = partial(samples[column][3], tap3[column][position], position);
       for (int position = 0; position < 4; position++) begin
-        terms[column][15 + position] = partial(~samples[column + 1], tap1[column][position], position);
-        terms[column][19 + position] = partial(~samples[column + 4], tap4[column][position], position);
+        terms[column][15 + position] = partial(~samples[column][1], tap1[column][position], position);
+        terms[column][19 + position] = partial(~samples[column][4], tap4[column][position], position);
       end
       for (int position = 0; position < 2; position++) begin
-        terms[column][23 + position] = partial(samples[column], tap0[column][position], position);
-        terms[column][25 + position] = partial(samples[column + 5], tap5[column][position], position);
+        terms[column][23 + position] = partial(samples[column][0], tap0[column][position], position);
+        terms[column][25 + position] = partial(samples[column][5], tap5[column][position], position);
       end
       reduced[column] = reduce(terms[column]);
     end
@@ -177,25 +222,14 @@ module horizontal_filter
     carry_low_bits: assert property (@(posedge clk) reduced[column][1][1:0] == 2'b00);
   end
 
-  // Row register, (sum >> 2) in 16 bits
+  // Values, (sum >> 2) in 16 bits, which the row store takes
   logic [SUM_BITS-1:0] total [WIDTH];
-  logic                row_clock;
 
   always_comb begin
-    for (int column = 0; column < WIDTH; column++)
+    for (int column = 0; column < WIDTH; column++) begin
       total[column] = sum_word[column] + {carry_word[column], 2'b00};
-  end
-
-  clock_gate u_row_gate (
-    .clk         (clk),
-    .enable      (row_load),
-    .test_enable (test_mode),
-    .gated_clk   (row_clock)
-  );
-
-  always_ff @(posedge row_clock) begin
-    for (int column = 0; column < WIDTH; column++)
-      horizontal_row[16 * column +: 16] <= total[column][17:2];
+      horizontal_values[16 * column +: 16] = total[column][17:2];
+    end
   end
 
 endmodule

@@ -10,7 +10,8 @@ module satd_unit
   input  logic                     subblock_valid,
   input  logic [16*SAMPLE_BITS-1:0] original_block,
 
-  // copy of the block for the transform, taken before the next subblock
+  // held copy at edge 6 and transform copy at edge 12 of the subblock
+  input  logic                     original_hold_load,
   input  logic                     original_load,
 
   // prediction rows 0 to 3
@@ -40,6 +41,21 @@ module satd_unit
     original_input <= original_block;
   end
 
+  // Held copy, since two more blocks arrive before the transform starts
+  logic [16*SAMPLE_BITS-1:0] original_held;
+  logic                      hold_clock;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (original_hold_load),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    original_held <= original_input;
+  end
+
   // Original block of the subblock in the transform. Each row transform
   // moves the rows down, so that row 0 always holds the row in use and no
   // select by row index lies on the transform path.
@@ -58,7 +74,7 @@ module satd_unit
 
   always_ff @(posedge original_clock) begin
     if (original_load)
-      original <= original_input;
+      original <= original_held;
     else
       original <= {original[3], original[3:1]};
   end

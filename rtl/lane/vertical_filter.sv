@@ -6,22 +6,30 @@ module vertical_filter
   input  logic                    clk,
   input  logic                    test_mode,
 
-  // horizontal rows 0 to 8 of a subblock, 4 columns of 16 bits
-  input  logic                    line_load,
-  input  logic [63:0]             horizontal_row,
+  // horizontal values of rows 3g to 3g + 2, columns 2h and 2h + 1, into
+  // the store bank of the subblock's parity
+  input  logic                    store_load,
+  input  logic                    store_bank,
+  input  logic [1:0]              store_group,
+  input  logic                    store_half,
+  input  logic [6*16-1:0]         horizontal_values,
 
   // phase of the subblock, taken before its first output row
   input  logic                    taps_load,
   input  logic [3:0]              phase_y,
 
-  // prediction rows 0 to 3, column c in bits 10c+9:10c
+  // output row y from rows y to y + 5 of a bank
+  input  logic                    read_bank,
+  input  logic [1:0]              read_row,
+
+  // prediction rows 0 to 3 from the sum register, column c in bits
+  // 10c+9:10c
   input  logic                    sum_load,
-  input  logic                    prediction_load,
   output logic [4*SAMPLE_BITS-1:0] prediction_row
 );
 
   localparam int COLUMNS = 4;
-  localparam int LINE_ROWS = 5;
+  localparam int ROWS = 9;
   localparam int SUM_BITS = 23;
   localparam int TERMS = 27;
 
@@ -60,19 +68,56 @@ module vertical_filter
     return words[1:0];
   endfunction
 
-  // Line buffer, which with the incoming row holds the 6 rows of an output row
-  logic [LINE_ROWS-1:0][COLUMNS-1:0][15:0] line;
-  logic                                    line_clock;
+  // Row store, two banks of 9 rows. Each group and half of a bank has its
+  // own clock gate, so a write touches only the 6 values it carries.
+  logic [1:0][ROWS-1:0][COLUMNS-1:0][15:0] store;
+  logic [5:0][15:0]                        values;
 
-  clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (line_load),
-    .test_enable (test_mode),
-    .gated_clk   (line_clock)
-  );
+  assign values = horizontal_values;
 
-  always_ff @(posedge line_clock) begin
-    line <= {horizontal_row, line[LINE_ROWS-1:1]};
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar group = 0; group < 3; group++) begin : g_group
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        logic                 slot_load;
+        logic                 slot_clock;
+        logic [2:0][1:0][15:0] slot_values;
+
+        assign slot_load = store_load && store_bank == 1'(bank) && store_group == 2'(group) && store_half == 1'(half);
+
+        clock_gate u_slot_gate (
+          .clk         (clk),
+          .enable      (slot_load),
+          .test_enable (test_mode),
+          .gated_clk   (slot_clock)
+        );
+
+        always_ff @(posedge slot_clock) begin
+          for (int row = 0; row < 3; row++)
+            for (int column = 0; column < 2; column++)
+              slot_values[row][column] <= values[2 * row + column];
+        end
+
+        for (genvar row = 0; row < 3; row++) begin : g_row
+          assign store[bank][3 * group + row][2 * half +: 2] = slot_values[row];
+        end
+      end
+    end
+  end
+
+  // Rows y to y + 5 of the bank read
+  logic [ROWS-1:0][COLUMNS-1:0][15:0] bank_rows;
+  logic [5:0][COLUMNS-1:0][15:0]      window;
+
+  assign bank_rows = read_bank ? store[1] : store[0];
+
+  always_comb begin
+    for (int tap = 0; tap < 6; tap++)
+      case (read_row)
+        2'd1:    window[tap] = bank_rows[tap + 1];
+        2'd2:    window[tap] = bank_rows[tap + 2];
+        2'd3:    window[tap] = bank_rows[tap + 3];
+        default: window[tap] = bank_rows[tap];
+      endcase
   end
 
   // Taps of the phase
@@ -140,7 +185,6 @@ module vertical_filter
   assign correction_high = SUM_BITS'(negative_complement) << 16;
 
   // Sum register, the products of each column in carry-save form
-  logic [COLUMNS-1:0][15:0]       newest;
   logic [5:0][15:0]               offset_rows [COLUMNS];
   logic [TERMS-1:0][SUM_BITS-1:0] terms [COLUMNS];
   logic [1:0][SUM_BITS-1:0]       reduced [COLUMNS];
@@ -148,16 +192,14 @@ module vertical_filter
   logic [SUM_BITS-3:0]            carry_word [COLUMNS];
   logic                           sum_clock;
 
-  assign newest = horizontal_row;
-
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
-      offset_rows[column][0] = line[0][column] ^ 16'h8000;
-      offset_rows[column][1] = line[1][column] ^ 16'h7fff;
-      offset_rows[column][2] = line[2][column] ^ 16'h8000;
-      offset_rows[column][3] = line[3][column] ^ 16'h8000;
-      offset_rows[column][4] = line[4][column] ^ 16'h7fff;
-      offset_rows[column][5] = newest[column] ^ 16'h8000;
+      offset_rows[column][0] = window[0][column] ^ 16'h8000;
+      offset_rows[column][1] = window[1][column] ^ 16'h7fff;
+      offset_rows[column][2] = window[2][column] ^ 16'h8000;
+      offset_rows[column][3] = window[3][column] ^ 16'h8000;
+      offset_rows[column][4] = window[4][column] ^ 16'h7fff;
+      offset_rows[column][5] = window[5][column] ^ 16'h8000;
       terms[column][0] = correction_low;
       terms[column][1] = correction_high;
       for (int position = 0; position < 7; position++)
@@ -197,11 +239,11 @@ module vertical_filter
   end
 
   // Round and clip, using ((sum >> 6) + 8) >> 4 = (sum + 512) >> 10, with
-  // the 512 in the correction
+  // the 512 in the correction. The SATD's row transform takes the result in
+  // the same cycle.
   logic [SUM_BITS-1:0]      total [COLUMNS];
   logic signed [12:0]       rounded [COLUMNS];
   logic [COLUMNS-1:0][9:0]  clipped;
-  logic                     prediction_clock;
 
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
@@ -216,15 +258,6 @@ module vertical_filter
     end
   end
 
-  clock_gate u_prediction_gate (
-    .clk         (clk),
-    .enable      (prediction_load),
-    .test_enable (test_mode),
-    .gated_clk   (prediction_clock)
-  );
-
-  always_ff @(posedge prediction_clock) begin
-    prediction_row <= clipped;
-  end
+  assign prediction_row = clipped;
 
 endmodule

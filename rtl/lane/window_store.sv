@@ -13,15 +13,15 @@ module window_store
   input  logic [7:0]                           fill_word,
   input  logic [WORD_SAMPLES*SAMPLE_BITS-1:0]  fill_data,
 
-  // read stage
+  // read stage, one tile from each bank
   input  logic                                 read_enable,
   input  logic                                 read_buffer,
-  input  logic [5:0]                           read_y,
-  input  logic [1:0]                           read_word,
+  input  logic [7:0]                           read_address_even,
+  input  logic [7:0]                           read_address_odd,
 
-  // words of the selected buffer, the cycle after the read
-  output logic [WORD_SAMPLES*SAMPLE_BITS-1:0]  even_word,
-  output logic [WORD_SAMPLES*SAMPLE_BITS-1:0]  odd_word
+  // tiles of the selected buffer, the cycle after the read
+  output logic [WORD_SAMPLES*SAMPLE_BITS-1:0]  even_tile,
+  output logic [WORD_SAMPLES*SAMPLE_BITS-1:0]  odd_tile
 );
 
   localparam int WORD_BITS = WORD_SAMPLES * SAMPLE_BITS;
@@ -59,16 +59,11 @@ module window_store
     end
   end
 
-  // Read addresses, words 2y and 2y + 1 of each bank for row y
-  logic [7:0] even_address;
-  logic [7:0] odd_address;
-
-  assign even_address = {1'b0, read_y, read_word != 2'd0};
-  assign odd_address = {1'b0, read_y, read_word[1]};
-
-  // Memories of buffer b and bank k, which hold word w of a window in bank
+  // Memories of buffer b and bank k, which hold tile w of a window in bank
   // w[0] at address w >> 1
   logic [3:0][RAM_BITS-1:0] read_data;
+  logic [3:0]               fill_hits;
+  logic [3:0]               read_hits;
 
   for (genvar buffer_index = 0; buffer_index < 2; buffer_index++) begin : g_buffer
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -78,7 +73,9 @@ module window_store
 
       assign fill_hit = fill_pending && fill_target == 1'(buffer_index) && fill_index[0] == 1'(bank);
       assign read_hit = read_enable && read_buffer == 1'(buffer_index);
-      assign address = fill_hit ? {1'b0, fill_index[7:1]} : (bank == 0 ? even_address : odd_address);
+      assign address = fill_hit ? {1'b0, fill_index[7:1]} : (bank == 0 ? read_address_even : read_address_odd);
+      assign fill_hits[2 * buffer_index + bank] = fill_hit;
+      assign read_hits[2 * buffer_index + bank] = read_hit;
 
       window_ram u_ram (
         .clk        (clk),
@@ -99,8 +96,8 @@ module window_store
       fetch_buffer <= read_buffer;
   end
 
-  assign even_word = fetch_buffer ? read_data[2][WORD_BITS-1:0] : read_data[0][WORD_BITS-1:0];
-  assign odd_word = fetch_buffer ? read_data[3][WORD_BITS-1:0] : read_data[1][WORD_BITS-1:0];
+  assign even_tile = fetch_buffer ? read_data[2][WORD_BITS-1:0] : read_data[0][WORD_BITS-1:0];
+  assign odd_tile = fetch_buffer ? read_data[3][WORD_BITS-1:0] : read_data[1][WORD_BITS-1:0];
 
   // Bits 127:120 of every word are written as zero and never read
   logic [3:0][RAM_BITS-WORD_BITS-1:0] unused_read_bits;
@@ -115,10 +112,16 @@ module window_store
   bit reset_seen = 1'b0;
   always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
 
-  // Fills address the 192 words of a window
+  // Fills address the 192 tiles of a window
   fill_range: assert property (
     @(posedge clk) disable iff (!reset_n || !reset_seen)
     fill_valid |-> fill_word < 8'(WINDOW_WORDS)
+  );
+
+  // No memory is written and read in one cycle
+  bank_collision: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
+    (fill_hits & read_hits) == 4'b0000
   );
 `endif
 
