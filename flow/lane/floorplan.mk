@@ -1,19 +1,20 @@
 # Lane floorplan settings
 
-# Outline, from the first synthesis at width 6: 3,114 um2 of cells, which
-# placement, the tree and repair take to about 3,300 um2 beside 5,618 um2 of
-# memories. 52% needs a core of about 17,150 um2. The die is 192.24 x
-# 90.72 um (2.1:1), and the core keeps 0.54 um on every side, so it is 3,540
-# sites by 332 rows (17,136 um2). The 84 um memories still fit the 89.64 um
-# core height with their row halos.
-export DIE_AREA = 0 0 192.24 90.72
-export CORE_AREA = 0.54 0.54 191.7 90.18
+# Outline, from the first placement at width 6: 3,870 um2 of placed cells
+# with taps, which the tree and repair take to about 4,030 um2 (4% growth,
+# as the width-4 lane grew from 2,319 um2 placed to 2,417 um2 routed) beside
+# 5,618 um2 of memories. 52% needs a core of about 18,550 um2. The die is
+# 194.4 x 97.2 um (2.0:1), and the core keeps 0.54 um on every side, so it
+# is 3,580 sites by 356 rows (18,582 um2). The 84 um memories stand at the
+# north edge of the core, with rows of logic below them.
+export DIE_AREA = 0 0 194.4 97.2
+export CORE_AREA = 0.54 0.54 193.86 96.66
 
 # Utilization of the routed lane, cells with taps and memories over the
-# core. The tree and repair are to add about 15% to the placed cell area.
+# core
 export LANE_UTILIZATION = 52
 export LANE_UTILIZATION_TOLERANCE = 3
-export LANE_LATER_GROWTH = 1.15
+export LANE_LATER_GROWTH = 1.04
 
 # Window memories, upright at both ends. Each pair faces a channel for its
 # pins, its buffer's read logic and hold buffers. At 18.36 um the rows in it
@@ -26,7 +27,7 @@ export MACRO_ROWS_HALO_Y = 2
 export LANE_HOLD_ROOM = 3.0
 
 # Reserved band, the south third of the lane, with no M6
-export LANE_BAND_HEIGHT = 30.24
+export LANE_BAND_HEIGHT = 32.4
 
 # Power grid. M5 straps are widened to 0.696 um (a width of the layer's
 # table) at a 5.4 um pitch, and M6 straps stand only north of the band.
