@@ -276,8 +276,9 @@ right) in bits 10c+9:10c. A CU has 16 rows, top row first. Rows carry no tag:
 the first 16 rows after reset belong to the first CU opened on the candidate
 stream, the next 16 to the second, and so on. The unit holds the rows of four
 CUs, and a CU's rows are freed when its result enters the result buffer.
-``original_ready`` is low while that store is full. ``original_ready`` can also be low for single cycles while
-the unit reads the store; no row is lost.
+``original_ready`` is low while that store is full. It can also be low for
+up to four cycles in every six while the unit reads the store; no row is
+lost.
 
 Results
 -------

@@ -38,12 +38,35 @@ Levels and names
 The four lanes are one hardened partition, placed four times. The top holds
 the front end, the spine and the four lane instances.
 
-The plan estimated 26,000 cells a lane and 14,000 of the top's own. The RTL
-synthesizes to about 13,000 cells a lane (13,059 in the project's synthesis
-of the routed lane) and about 17,000 at the top (17,003 after the engine's
-setup pipeline and the FIFO handshake's reset), so the planned size is
-corrected to about 13,000 a lane, 17,000 at the top and 69,000 in all, plus
-taps, clock tree and repair buffers. Neither level was padded or cut.
+The plan estimated 26,000 cells a lane and 14,000 of the top's own. At
+``HFILT_WIDTH`` = 4 the lane synthesized to about 13,000 cells, so the width
+was raised to 6, the accepted value nearest the estimate. The first
+synthesis at width 6, with each unit kept whole, gives 20,639 cells a lane
+(the flat synthesis 20,636), so the planned size is corrected to about
+20,600 cells a lane and about 100,000 in all with the top, plus taps, clock
+tree and repair buffers. Neither level was padded or cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane unit (module)
+     - Cells
+   * - vertical filter and row store (``vertical_filter``)
+     - 7,686
+   * - horizontal filter (``horizontal_filter``)
+     - 5,165
+   * - SATD (``satd_unit``)
+     - 3,691
+   * - aligner and row buffer (``sample_aligner``)
+     - 2,917
+   * - lane control (``lane_control``)
+     - 429
+   * - window store (``window_store``)
+     - 274
+   * - cost accumulator (``cost_accumulator``)
+     - 225
+   * - clock gates, reset synchronizer, wrappers and glue
+     - 252
 
 Data flow
 ---------
@@ -649,8 +672,9 @@ Original read, from the engine to the original buffer: ``original_read``,
 ``original_read_slot[1:0]`` and ``original_read_row[3:0]`` come from engine
 registers loaded at edge X. The memory samples them at edge X + 1, and the
 16-sample row is on ``original_read_data[159:0]`` only between edges X + 1
-and X + 2. A read has priority over a write of the original stream, which
-waits a cycle.
+and X + 2. The engine reads the four rows of a subblock's block in four
+consecutive cycles of each 6-cycle step, and a read has priority over a
+write of the original stream, which waits up to four cycles.
 
 CU done, from the engine to the front end: a one-cycle ``done_valid`` with
 ``done_result[63:0]`` in the format of the result port, ``done_buffer`` and
