@@ -44,8 +44,6 @@ module reference_fifo (
   logic       clear_release;
   logic       clear_again;
   logic       acknowledge_core;
-  logic       core_reset_return_n;
-  logic       clear_force;
   logic       read_reset;
   logic       read_clear;
   logic [3:0] read_pointer;
@@ -66,13 +64,6 @@ module reference_fifo (
     .clk      (core_clk),
     .data_in  (clear_acknowledge),
     .data_out (acknowledge_core)
-  );
-
-  // core reset returned from the write side
-  sync_cell u_core_reset_return_sync (
-    .clk      (core_clk),
-    .data_in  (core_reset_ref_n),
-    .data_out (core_reset_return_n)
   );
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_pointer_sync
@@ -152,16 +143,14 @@ module reference_fifo (
   assign read_clear = clear_request || clear_wait;
   assign clear_release = clear_wait && !clear_request;
 
-  // A reset that arrives while the request is down waits for the old
-  // acknowledge to fall, so that the next request never takes a stale one.
-  // The core reset also forces the request, the reset state of these
-  // registers, but only once it has come back from the write side. Its path
-  // matches that of a dropped request to the acknowledge, so an old
-  // acknowledge has fallen by then.
-  assign clear_force = !core_reset_n && !core_reset_return_n;
-
+  // A reference reset that arrives while the request is down waits for the
+  // old acknowledge to fall, so that the next request never takes a stale
+  // one. The core reset forces the request at once instead: its minimum
+  // length exceeds the request's way to the write side, and its release
+  // takes as many core_clk edges as the acknowledge synchronizer, so an old
+  // acknowledge is gone before the read side can take one.
   always_ff @(posedge core_clk) begin
-    if (clear_force) begin
+    if (!core_reset_n) begin
       clear_request <= 1'b1;
       clear_wait <= 1'b0;
     end else if (clear_release) begin
@@ -179,7 +168,7 @@ module reference_fifo (
   end
 
   always_ff @(posedge core_clk) begin
-    if (clear_force || !clear_release)
+    if (!core_reset_n || !clear_release)
       clear_again <= 1'b0;
     else if (read_reset)
       clear_again <= 1'b1;
