@@ -448,8 +448,10 @@ $(eval $(call scan_shift_level,top))
 # Four-state simulation of the top's RTL, and of its final netlist with the
 # lanes' and cell models written from Liberty: no valid or ready output of
 # the top or of a lane is unknown at a clock edge from two cycles after the
-# resets end, idle and with the traffic of one CU. CHECK_RTL_ROOT points
-# the RTL run at a copy of rtl/.
+# resets end, idle and with the traffic of one CU. From power-up, core_rst_n
+# alone and both resets together are held for exactly the specification's
+# minimum, one run each. CHECK_RTL_ROOT points the RTL run at a copy of
+# rtl/.
 check-four-state:
 	$(call check_levels,check-four-state,rtl netlist)
 
@@ -457,14 +459,20 @@ CHECK_RTL_ROOT ?= .
 CHECK_FOUR_STATE_RTL = $(addprefix $(CHECK_RTL_ROOT)/,$(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(TOP_RTL) $(LANE_RTL))))
 CHECK_FOUR_STATE_MODELS = tb/macros/ICGx1_ASAP7_75t_L.sv $(CHECK_SCAN_MODELS)
 CHECK_FOUR_STATE_SEED = 1
+CHECK_FOUR_STATE_RESETS = core both
 
+# Run the bench once for each choice of resets, and fail if any run failed
 define four_state_run
 	@printf '%s\n' $(2) flow/checks/four_state_bench.sv > $(CHECKS)/four_state/$(1).f
-	@ulimit -f $(CHECK_LOG_LIMIT); timeout $(CHECK_TIME_LIMIT) $(SIMULATE) -f $(CHECKS)/four_state/$(1).f \
-	  --top four_state_bench --seed $(CHECK_FOUR_STATE_SEED) > $(CHECKS)/four_state/$(1).log 2>&1; \
-	  status=$$?; grep -E '^(Four-state|Fault)' $(CHECKS)/four_state/$(1).log | head -40; \
-	  echo "$$(grep -c -E '^(ERROR|Error|error)' $(CHECKS)/four_state/$(1).log) error lines in $(CHECKS)/four_state/$(1).log"; \
-	  grep -E '^(ERROR|Error|error)' $(CHECKS)/four_state/$(1).log | head -5; exit $$status
+	@failed=0; for resets in $(CHECK_FOUR_STATE_RESETS); do \
+	  log=$(CHECKS)/four_state/$(1)_$$resets.log; \
+	  ( ulimit -f $(CHECK_LOG_LIMIT); timeout $(CHECK_TIME_LIMIT) $(SIMULATE) -f $(CHECKS)/four_state/$(1).f \
+	    --top four_state_bench --threads $(CHECK_THREADS) --seed $(CHECK_FOUR_STATE_SEED) +resets=$$resets \
+	    > $$log 2>&1 ) || failed=1; \
+	  grep -E '^(Four-state|Fault)' $$log | head -40; \
+	  echo "$$(grep -c -E '^(ERROR|Error|error)' $$log) error lines in $$log"; \
+	  grep -E '^(ERROR|Error|error)' $$log | head -5; \
+	done; exit $$failed
 endef
 
 .PHONY: check-four-state-rtl check-four-state-netlist

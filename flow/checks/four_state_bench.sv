@@ -5,11 +5,25 @@ module four_state_bench;
 
   localparam int LANES = 4;
   localparam int CHAINS = 20;
+  localparam real CORE_PERIOD = 0.84175;
+  localparam real REF_PERIOD = 1.25;
+
+  // The specification's minimum of either reset, 4 cycles of each clock
+  localparam real RESET_MINIMUM = 4.0 * (CORE_PERIOD > REF_PERIOD ? CORE_PERIOD : REF_PERIOD);
+
+  // First rising edges. The first core_clk edge comes almost a cycle after
+  // the resets fall, with a ref_clk edge just before it, and the release
+  // falls just before a core_clk edge, so that the clear request reaches
+  // the write side as late, and the read side looks at the acknowledge as
+  // early, as the specification's count allows.
+  localparam real CORE_PHASE = 0.83;
+  localparam real REF_PHASE = 0.81;
 
   logic core_clk = 1'b0;
   logic ref_clk = 1'b0;
   logic core_rst_n = 1'b0;
-  logic ref_rst_n = 1'b0;
+  logic ref_rst_n;
+  string resets;
 
   logic         candidate_valid = 1'b0;
   logic [127:0] candidate_data = '0;
@@ -48,9 +62,26 @@ module four_state_bench;
     .scan_out        (scan_out)
   );
 
-  // Clocks near their rates, unrelated
-  always #0.421 core_clk = ~core_clk;
-  always #0.625 ref_clk = ~ref_clk;
+  // Clocks at their rates, unrelated
+  initial begin
+    #(CORE_PHASE);
+    forever begin
+      core_clk = 1'b1;
+      #(CORE_PERIOD / 2.0);
+      core_clk = 1'b0;
+      #(CORE_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #(REF_PHASE);
+    forever begin
+      ref_clk = 1'b1;
+      #(REF_PERIOD / 2.0);
+      ref_clk = 1'b0;
+      #(REF_PERIOD / 2.0);
+    end
+  end
 
   // Control outputs of the lanes
   wire [LANES-1:0] cost_valid = {dut.u_lane3.cost_valid, dut.u_lane2.cost_valid,
@@ -185,20 +216,29 @@ module four_state_bench;
   end
 
   initial begin
-    $display("Four-state bench: resets held, inputs idle");
-    #12;
+    // Choose core_rst_n alone or both resets
+    if (!$value$plusargs("resets=%s", resets))
+      resets = "both";
+    if (resets != "core" && resets != "both") begin
+      $error("Four-state bench: +resets=%s is neither core nor both", resets);
+      $finish;
+    end
+    ref_rst_n = resets == "core";
+    $display("Four-state bench: %s held for %0.3f ns from power-up, inputs idle",
+             resets == "core" ? "core_rst_n alone" : "both resets", RESET_MINIMUM);
 
-    // Release each reset between edges of its own clock
+    // Release at the minimum length
+    #(RESET_MINIMUM);
+    core_rst_n = 1'b1;
+    ref_rst_n = 1'b1;
+
+    // Check each clock's outputs from two of its edges after the release
     fork
       begin
-        @(negedge core_clk);
-        core_rst_n = 1'b1;
         repeat (2) @(posedge core_clk);
         core_armed = 1'b1;
       end
       begin
-        @(negedge ref_clk);
-        ref_rst_n = 1'b1;
         repeat (2) @(posedge ref_clk);
         ref_armed = 1'b1;
       end
