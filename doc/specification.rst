@@ -414,21 +414,60 @@ pointer jumps while the other side reads it:
    synchronizer to zero and returns an acknowledge.
 3. Once the acknowledge arrives and neither reset is asserted, the read side
    drops the request and waits until the acknowledge falls, then reads again.
-   A reset that arrives while the read side waits for the acknowledge to fall
-   is held until it has fallen, and the request is then raised again, so
-   that an old acknowledge is never taken for a new clear.
+   A ``ref_rst_n`` that arrives while the read side waits for the
+   acknowledge to fall is held until it has fallen, and the request is then
+   raised again, so that an old acknowledge is never taken for a new clear.
+   ``core_rst_n`` raises the request at once, as described below.
 
 The write pointer is reset only by this handshake and not by ``ref_rst_n``
 directly, so it never changes while the read side is live.
 
-The handshake's own registers come out of ``core_rst_n`` in the request
-state. The write side's copy of the core reset returns to ``core_clk``
-through a ``sync_cell``, and only once it arrives does the core reset force
-the request, because by then any acknowledge that was high when the reset
-arrived has fallen. In four-state simulation from power-up, ``core_rst_n``
-asserted alone must therefore last at least 6 ns before the handshake is
-known; in hardware the 4-cycle minimum suffices, since the handshake
-converges from any state while either reset is asserted.
+``core_rst_n`` forces the handshake's registers into the request state at
+its first ``core_clk`` edge, whatever state they held, and keeps them there
+while it lasts. The request can therefore rise while the acknowledge of the
+previous clear is still high in its ``sync_cell``. The minimum length keeps
+the read side from taking that acknowledge. The edges that matter are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Edge
+     - Event
+   * - first ``core_clk`` edge after ``core_rst_n`` falls
+     - the request is forced high, at most 0.84 ns after the fall
+   * - second ``ref_clk`` edge after that
+     - the write side's ``sync_cell`` holds the new request, at most
+       3.34 ns after the fall, and keeps it until the read side drops it
+   * - first ``core_clk`` edge after ``core_rst_n`` rises
+     - the ``reset_sync`` and the acknowledge's ``sync_cell`` take their
+       first samples
+   * - second ``core_clk`` edge after the rise
+     - the synchronized core reset rises, and the acknowledge shows the
+       sample of the first edge
+   * - third ``core_clk`` edge after the rise
+     - the read side can take an acknowledge for the first time
+
+The first acknowledge that the read side can take was therefore sampled
+from the write side after ``core_rst_n`` rose. With both clocks at their
+worst phase, it belongs to the new clear if the reset lasts longer than
+1 ``core_clk`` and 2 ``ref_clk`` cycles (3.34 ns). The minimum of 4 cycles
+of each clock (5 ns) is more than a ``ref_clk`` cycle longer, which covers a
+``sync_cell`` that resolves one edge late. It is long enough at any clock
+rates, because 4 cycles of the slower clock are always at least 1
+``core_clk`` and 3 ``ref_clk`` cycles. A ``core_rst_n`` shorter than the
+minimum may let the read side take an old acknowledge.
+
+The same count makes the handshake known in four-state simulation from
+power-up, where every register starts unknown: the forced request is the
+first known value in the loop, and it has passed the request's and the
+acknowledge's ``sync_cell`` before the read side uses the acknowledge. The
+project's four-state check holds ``core_rst_n`` alone, and both resets
+together, for exactly the 5 ns minimum from power-up. Its first
+``core_clk`` edge comes almost a cycle after the resets fall, with a
+``ref_clk`` edge just before it, and the release falls just before a
+``core_clk`` edge, so that the request reaches the write side as late, and
+the read side looks at the acknowledge as early, as the count allows.
 
 The lane resynchronizes the top's core reset with its own ``reset_sync``.
 
@@ -709,3 +748,15 @@ Changes after the freeze:
      - The top's gate-level simulation from random start seed 1 failed at
        time 0: the lane's ``origin_range`` assertion fired on registers
        that power-up had filled before any reset acted.
+   * - 8a34a3a
+     - ``core_rst_n`` forces the reference FIFO's clear request at its first
+       ``core_clk`` edge, and the ``sync_cell`` that brought the write
+       side's copy of the core reset back to the read side is removed. The
+       top's netlist loses its two registers; the lane's is unchanged.
+     - The four-state check from power-up with ``core_rst_n`` alone held
+       for the 5 ns minimum found ``reference_ready``, and later every
+       control output, unknown: the request was forced only after the
+       returned reset, so its acknowledge was still unknown when the read
+       side first used it. The synthesized top of the frozen RTL still
+       failed at 6.5 ns at one of 64 clock phases, and passed at 7 ns at
+       all of them.
