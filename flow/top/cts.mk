@@ -19,15 +19,21 @@ export PRE_CTS_TCL = $(TOP_SETTINGS)/cts_prepare.tcl
 # Tree of buffers alone. The lanes' clock pins are sinks whose timing views
 # give their insertion delay, which the builder balances against the top's
 # registers. The binding slew limit is sign-off's 60 ps at TT (the
-# specification's 80 ps holds at SS). Aimed at 60 ps, one leaf of the spine
-# stage, 59 registers over 39 um with its buffer at one end, reached 73 ps
-# at TT once routed: routed leaves come out about a fifth slower than the
-# builder's estimate. So slew is aimed at 45 ps and a leaf spans at most
-# 20 um. Skew is bounded, since the builder would otherwise spend it on the
-# data paths. No wire of the tree runs over 80 um without a buffer: the
-# 240 um branches of the first build reached 92 ps once routed.
-export CTS_ARGS = -no_inverters -max_slew 45 -max_skew 25 -distance_between_buffers 80 \
-  -sink_clustering_max_diameter 20
+# specification's 80 ps holds at SS). Routed leaves come out about a fifth
+# slower than the builder's estimate, so slew is aimed at 45 ps. The spine's
+# registers stand in thin rows along it, and with clusters filled to the
+# builder's count a leaf spanned up to 67 um and reached 74 ps at TT at
+# width 6, so a leaf drives at most 16 registers within 20 um, and no wire
+# of the tree runs over 40 um without a buffer (92 ps at 240 um, 72 ps at
+# 92 um, once routed). Skew is bounded, since the builder would otherwise
+# spend it on the data paths.
+export CTS_ARGS = -no_inverters -max_slew 45 -max_skew 25 -distance_between_buffers 40 \
+  -sink_clustering_max_diameter 20 -sink_clustering_size 16
+
+# The builder left some leaf buffers up to 60 um from their registers, so a
+# leaf buffer more than 10 um from the middle of its registers is moved
+# there before the tree is sized
+export TOP_CLOCK_LEAF_REACH = 10
 
 # The builder aims its slew at register pins alone, so every net between
 # its own buffers (8 loads at most) whose slew at a load is over 45 ps at

@@ -129,6 +129,53 @@ proc load_slew {net} {
 }
 
 set block [ord::get_db_block]
+
+# Move each leaf buffer to the middle of its registers. The builder leaves
+# some leaf buffers at a branch point up to 60 um from the registers they
+# drive, and that leaf wire alone takes their edges past sign-off's 60 ps
+# at TT. Legalization follows with the memories' buffers below.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    foreach net [clock_nets [[$block findBTerm [get_full_name $source]] getNet]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[regexp {^(BUF|ICG|axinite_lane)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+          set xs {}
+          break
+        }
+        set box [$load getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {[llength $xs] == 0} {
+        continue
+      }
+      set buffer [$driver getInst]
+      set x [expr {round(([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [[$buffer getMaster] getWidth] / 2.0)}]
+      set y [expr {round(([tcl::mathop::+ {*}$ys] / double([llength $ys])) - [[$buffer getMaster] getHeight] / 2.0)}]
+      lassign [$buffer getLocation] old_x old_y
+      if {abs($x - $old_x) + abs($y - $old_y) > $::env(TOP_CLOCK_LEAF_REACH) * $dbu} {
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+}
+puts "Moved $moved leaf buffers to the middle of their registers"
+estimate_parasitics -placement
+
 set sizes $::env(TOP_CLOCK_SIZES)
 set resized 0
 foreach clock [all_clocks] {
