@@ -71,23 +71,26 @@ package axinite_model;
     bit uncertain;
     int index;
 
+    // Word n is tile column n mod 16 of tile row n / 16, 3 columns by 4 rows
     function void set_word(int n, logic [119:0] samples);
       int y;
       int x;
-      y = n / 4;
-      x = 12 * (n % 4);
-      for (int k = 0; k < 12; k++)
-        sample[y][x + k] = samples[10*k +: 10];
+      y = 4 * (n / 16);
+      x = 3 * (n % 16);
+      for (int r = 0; r < 4; r++)
+        for (int k = 0; k < 3; k++)
+          sample[y + r][x + k] = samples[10*(3*r + k) +: 10];
     endfunction
 
     function logic [119:0] get_word(int n);
       logic [119:0] samples;
       int y;
       int x;
-      y = n / 4;
-      x = 12 * (n % 4);
-      for (int k = 0; k < 12; k++)
-        samples[10*k +: 10] = sample[y][x + k];
+      y = 4 * (n / 16);
+      x = 3 * (n % 16);
+      for (int r = 0; r < 4; r++)
+        for (int k = 0; k < 3; k++)
+          samples[10*(3*r + k) +: 10] = sample[y + r][x + k];
       return samples;
     endfunction
   endclass

@@ -130,6 +130,45 @@ package axinite_model_check;
       expect_equal("rate 35", arithmetic::rate(35), 7);
     endfunction
 
+    // Tile layout of reference words
+    static function void check_tiles();
+      window_data window;
+      window_data copy;
+      logic [127:0] word;
+      window = new();
+      window.tag = 7'h2A;
+      for (int y = 0; y < WINDOW_SIZE; y++)
+        for (int x = 0; x < WINDOW_SIZE; x++)
+          window.sample[y][x] = 10'(7 * x + 3 * y);
+
+      // word 37 is tile row 2, tile column 5: x 15 to 17, y 8 to 11
+      word = arithmetic::reference_word(window, 37);
+      expect_equal("word 37 first", word[127], 0);
+      expect_equal("word 37 sample (0, 0)", word[9:0], 7 * 15 + 3 * 8);
+      expect_equal("word 37 sample (0, 2)", word[29:20], 7 * 17 + 3 * 8);
+      expect_equal("word 37 sample (1, 2)", word[59:50], 7 * 17 + 3 * 9);
+      expect_equal("word 37 sample (3, 0)", word[99:90], 7 * 15 + 3 * 11);
+      expect_equal("word 37 sample (3, 2)", word[119:110], 7 * 17 + 3 * 11);
+      word = arithmetic::reference_word(window, 0);
+      expect_equal("word 0 first", word[127], 1);
+      expect_equal("word 0 tag", word[126:120], 7'h2A);
+      expect_equal("word 0 sample (2, 1)", word[79:70], 7 * 1 + 3 * 2);
+      word = arithmetic::reference_word(window, 191);
+      expect_equal("word 191 sample (0, 0)", word[9:0], 7 * 45 + 3 * 44);
+      expect_equal("word 191 sample (3, 2)", word[119:110], 7 * 47 + 3 * 47);
+      word = arithmetic::reference_word(window, 16);
+      expect_equal("word 16 sample (0, 0)", word[9:0], 7 * 0 + 3 * 4);
+
+      // words rebuild the window
+      copy = new();
+      for (int n = 191; n >= 0; n--)
+        copy.set_word(n, window.get_word(n));
+      for (int y = 0; y < WINDOW_SIZE; y++)
+        for (int x = 0; x < WINDOW_SIZE; x++)
+          if (copy.sample[y][x] != window.sample[y][x])
+            expect_equal($sformatf("rebuilt sample %0d %0d", x, y), copy.sample[y][x], window.sample[y][x]);
+    endfunction
+
     // Validity at the window edges
     static function void check_validity();
       coding_unit unit;
@@ -304,6 +343,8 @@ package axinite_model_check;
       failures = 0;
       $display("MODEL CHECK arithmetic");
       check_arithmetic();
+      $display("MODEL CHECK tiles");
+      check_tiles();
       $display("MODEL CHECK validity");
       check_validity();
       $display("MODEL CHECK results");
