@@ -11,8 +11,11 @@ module axinite_tb;
   localparam real REF_PERIOD = 1.25;
   localparam real REF_RESET_MINIMUM = 5.0;
   localparam int MAX_ERRORS = 20;
+  localparam int SUBBLOCK_STEP = 6;
+  localparam int ROUND_CYCLES = 16 * SUBBLOCK_STEP;
   localparam int START_LATENCY = 24;
-  localparam int RESULT_LATENCY = 30;
+  localparam int RESULT_LATENCY = 32;
+  localparam int COST_RETURN_LIMIT = 30;
   localparam int COST_SELECT_TO_RESULT = 4;
 
   // Ports
@@ -228,7 +231,7 @@ module axinite_tb;
     result_values.push_back(result_data);
     result_rounds.push_back(unit.rounds());
     if (!result_data[62]) begin
-      earliest = unit.last_input_edge + START_LATENCY + unit.rounds() * 144 - 9 + RESULT_LATENCY;
+      earliest = unit.last_input_edge + START_LATENCY + unit.rounds() * ROUND_CYCLES - SUBBLOCK_STEP + RESULT_LATENCY;
       if (valid_edge < earliest)
         report_error($sformatf("result of tag %02h valid at edge %0d, before the earliest edge %0d its inputs allow",
                                result_data[61:54], valid_edge, earliest));
@@ -758,7 +761,7 @@ module axinite_tb;
   // Check timing from an idle start
   function automatic void check_idle_start(int n, string what);
     longint expected;
-    expected = result_input_edges[n] + START_LATENCY + result_rounds[n] * 144 - 9 + RESULT_LATENCY;
+    expected = result_input_edges[n] + START_LATENCY + result_rounds[n] * ROUND_CYCLES - SUBBLOCK_STEP + RESULT_LATENCY;
     if (result_edges[n] != expected)
       report_error($sformatf("%s: result valid at edge %0d, expected %0d (last input at %0d, %0d rounds)",
                              what, result_edges[n], expected, result_input_edges[n], result_rounds[n]));
@@ -812,7 +815,7 @@ module axinite_tb;
 
     // Check the first CU's latency
     check_idle_start(0, "first CU from idle");
-    cost_return = result_edges[0] - (result_input_edges[0] + START_LATENCY + result_rounds[0] * 144 - 9)
+    cost_return = result_edges[0] - (result_input_edges[0] + START_LATENCY + result_rounds[0] * ROUND_CYCLES - SUBBLOCK_STEP)
                   - COST_SELECT_TO_RESULT;
 
     // Check steady state
@@ -820,9 +823,9 @@ module axinite_tb;
     for (int n = 1; n < count; n++) begin
       interval = result_edges[n] - result_edges[n - 1];
       $display("interval between results %0d and %0d: %0d cycles", n - 1, n, interval);
-      if (interval != 16 * 144)
+      if (interval != 16 * ROUND_CYCLES)
         report_error($sformatf("CUs %0d and %0d not back to back: %0d cycles between results, expected %0d",
-                               n - 1, n, interval, 16 * 144));
+                               n - 1, n, interval, 16 * ROUND_CYCLES));
       if (interval > longest)
         longest = interval;
     end
@@ -830,8 +833,8 @@ module axinite_tb;
     $display("FIGURE cost_return_cycles %0d", cost_return);
     if (longest > 2400)
       report_error($sformatf("interval of %0d cycles exceeds 2400", longest));
-    if (cost_return > 30)
-      report_error($sformatf("cost return of %0d cycles exceeds 30", cost_return));
+    if (cost_return > COST_RETURN_LIMIT)
+      report_error($sformatf("cost return of %0d cycles exceeds %0d", cost_return, COST_RETURN_LIMIT));
   endtask
 
   // Run random traffic
@@ -1514,7 +1517,7 @@ module axinite_tb;
     result_force_high = 1;
     wait_idle(12000);
     if (result_edges.size() >= 3) begin
-      earliest = result_transfer_edges[0] + result_rounds[2] * 144 + 22;
+      earliest = result_transfer_edges[0] + result_rounds[2] * ROUND_CYCLES - SUBBLOCK_STEP + RESULT_LATENCY + 1;
       if (result_edges[2] < earliest)
         report_error($sformatf("third CU's result valid at edge %0d, so it started before a result entry was free (earliest %0d)",
                                result_edges[2], earliest));
