@@ -12,9 +12,9 @@ module lane_tb;
 
   // Lane protocol
   localparam int SUBBLOCKS = 16;
-  localparam int STEP = 9;
-  localparam int COMPARE_DELAY = 21;
-  localparam int COST_DELAY = 22;
+  localparam int STEP = 6;
+  localparam int COMPARE_DELAY = 23;
+  localparam int COST_DELAY = 24;
   localparam int SYNC_EDGES = 2;
   localparam logic [23:0] ALL_ONES = 24'hFFFFFF;
 
@@ -43,6 +43,8 @@ module lane_tb;
   // Patch origins and phases
   localparam int POSITION_RANDOM = 0;
   localparam int POSITION_EDGES = 1;
+  localparam int POSITION_OFFSETS = 2;
+  localparam int POSITION_CORNERS = 3;
   localparam int PHASE_RANDOM = 0;
   localparam int PHASE_SWEEP = 1;
 
@@ -128,6 +130,8 @@ module lane_tb;
     int original_style;
     int position_style;
     int phase_style;
+    int first_row_offset;
+    int first_column_offset;
 
     function new();
       target = -1;
@@ -137,8 +141,16 @@ module lane_tb;
       original_style = -1;
       position_style = POSITION_RANDOM;
       phase_style = PHASE_RANDOM;
+      first_row_offset = -1;
+      first_column_offset = -1;
     endfunction
   endclass
+
+  // Offset orders and window-edge origins
+  int column_cycle [9] = '{0, 0, 1, 0, 2, 1, 1, 2, 2};
+  int row_cycle [16] = '{0, 0, 1, 0, 2, 0, 3, 1, 1, 2, 1, 3, 2, 2, 3, 3};
+  int corner_x [6] = '{0, 39, 1, 38, 2, 37};
+  int corner_y [8] = '{0, 39, 1, 38, 2, 37, 3, 36};
 
   // Run settings
   string test_name;
@@ -191,7 +203,9 @@ module lane_tb;
   int read_buffer;
   int filling;
   int fill_rate;
+  int fill_rate_forced;
   int refill_chance;
+  int earliest_refills;
   int fills_taken;
   int windows_filled;
   bit fill_queue_buffer [$];
@@ -332,6 +346,8 @@ module lane_tb;
       2: fill_rate = random.between(20, 60);
       default: fill_rate = random.between(20, 40);
     endcase
+    if (fill_rate_forced > 0)
+      fill_rate = fill_rate_forced;
   endfunction
 
   function automatic void clear_fill_queue();
@@ -484,10 +500,24 @@ module lane_tb;
       if (r.position_style == POSITION_EDGES) begin
         h.px[s] = random.percent(50) ? 39 - random.below(2) : random.below(2);
         h.py[s] = random.percent(50) ? 39 - random.below(2) : random.below(2);
+      end else if (r.position_style == POSITION_OFFSETS) begin
+        // Column and row offsets in de Bruijn order, so that every pair of offsets
+        // follows one another within the hypotheses of a run
+        h.px[s] = column_cycle[(s + 2 * h.serial) % 9];
+        h.px[s] += 3 * random.below((h.px[s] == 0) ? 14 : 13);
+        h.py[s] = row_cycle[(s + h.serial) % 16];
+        h.py[s] += 4 * random.below(10);
+      end else if (r.position_style == POSITION_CORNERS) begin
+        h.px[s] = corner_x[(16 * h.serial + s) % 48 % 6];
+        h.py[s] = corner_y[(16 * h.serial + s) % 48 / 6];
       end else begin
         h.px[s] = random.percent(15) ? 39 * random.below(2) : random.below(40);
         h.py[s] = random.percent(15) ? 39 * random.below(2) : random.below(40);
       end
+      if (s == 0 && r.first_column_offset >= 0)
+        h.px[s] = 3 * random.below((r.first_column_offset == 0) ? 14 : 13) + r.first_column_offset;
+      if (s == 0 && r.first_row_offset >= 0)
+        h.py[s] = 4 * random.below(10) + r.first_row_offset;
       if (r.phase_style == PHASE_SWEEP) begin
         h.fx[s] = (s + h.serial) % 16;
         h.fy[s] = (7 * s + 3 * h.serial) % 16;
@@ -545,8 +575,8 @@ module lane_tb;
     checked++;
     aborts_at[stop]++;
     if (cost_valid !== 1'b1) begin
-      report_error($sformatf("hypothesis %0d (id %02h): cost_valid %b at edge %0d, 22 edges after its last subblock",
-                             h.serial, h.id, cost_valid, k));
+      report_error($sformatf("hypothesis %0d (id %02h): cost_valid %b at edge %0d, %0d edges after its last subblock",
+                             h.serial, h.id, cost_valid, k, COST_DELAY));
       return;
     end
     if ($isunknown({cost_abort, cost_satd, cost_id}) || cost_id !== h.id || cost_abort !== abort ||
@@ -680,6 +710,8 @@ module lane_tb;
     b = filling;
     if (buffer_busy(b, next) || !random.percent(fill_rate))
       return;
+    if (next == busy_until[b] + READ_TO_FILL && fill_queue_word.size() >= 192)
+      earliest_refills++;
     fill_valid = 1'b1;
     fill_buffer = fill_queue_buffer.pop_front();
     fill_word = 8'(fill_queue_word.pop_front());
@@ -923,13 +955,26 @@ module lane_tb;
     drain(8000);
     progress("edges");
 
-    $display("phase: buffer switches back to back, fills every cycle");
+    $display("phase: every subblock's partial sum, against its own original block");
+    for (int n = 0; n < 32; n++)
+      add_recipe(n % 16, (n < 16) ? HOLD_SUBBLOCK : EVERY_CYCLE, 0, 0, (n % 2 == 0) ? ORIGINAL_EXACT : ORIGINAL_NEAR);
+    drain(8000);
+    progress("partial sums");
+
+    $display("phase: buffer switches back to back, each refill from the earliest edge at one word a cycle");
     refill_chance = 100;
+    fill_rate_forced = 100;
     for (int n = 0; n < 16; n++)
       add_recipe(targets[7 - n % 8], n % 3, 0, 2, ORIGINAL_MIXED);
     drain(12000);
     refill_chance = 3;
+    fill_rate_forced = 0;
     progress("switches");
+    if (earliest_refills == 0)
+      report_error("no refill started at the earliest edge after the last read of its buffer");
+    else
+      $display("%0d refills started %0d edges after the last subblock that read the buffer", earliest_refills,
+               READ_TO_FILL);
 
     $display("phase: core_rst_n in mid-hypothesis at the minimum length, then an access in the first cycle");
     add_random(3);
@@ -941,6 +986,101 @@ module lane_tb;
     if (first_cycle_subblocks == 0 || first_cycle_fills == 0)
       report_error($sformatf("no access in the first cycle after reset (subblocks %0d, fills %0d)",
                              first_cycle_subblocks, first_cycle_fills));
+  endtask
+
+  // Every column and row offset of a patch, and origins at the window edges
+  task automatic run_offsets();
+    watchdog_limit = 40000;
+    refill_chance = 5;
+
+    $display("phase: column offsets 0 to 2 and row offsets 0 to 3, every pair in turn, back to back");
+    for (int n = 0; n < 18; n++) begin
+      recipe r;
+      r = new();
+      r.position_style = POSITION_OFFSETS;
+      r.phase_style = (n % 2 == 0) ? PHASE_SWEEP : PHASE_RANDOM;
+      r.switch_buffer = (n % 6 == 5) ? 2 : 0;
+      r.gap = 0;
+      r.target = (n % 3 == 0) ? NEVER : -1;
+      recipes.push_back(r);
+    end
+    drain(8000);
+    progress("offsets");
+
+    $display("phase: origins 0 to 2 and 36 to 39 on both axes, every phase");
+    for (int n = 0; n < 12; n++) begin
+      recipe r;
+      r = new();
+      r.position_style = POSITION_CORNERS;
+      r.phase_style = (n % 3 == 2) ? PHASE_RANDOM : PHASE_SWEEP;
+      r.switch_buffer = (n % 4 == 3) ? 2 : 0;
+      r.gap = (n % 5 == 4) ? random.between(1, 12) : 0;
+      r.target = (n % 2 == 0) ? NEVER : -1;
+      r.original_style = (n % 4 == 1) ? ORIGINAL_EXACT : ORIGINAL_MIXED;
+      recipes.push_back(r);
+    end
+    drain(6000);
+    progress("corners");
+
+    $display("phase: a first subblock at each column and row offset after a hypothesis on the other buffer");
+    for (int m = 0; m < 4; m++) begin
+      for (int o = 0; o < 3; o++) begin
+        recipe r;
+        r = new();
+        r.first_row_offset = m;
+        r.first_column_offset = o;
+        r.switch_buffer = 1;
+        r.gap = 0;
+        recipes.push_back(r);
+      end
+    end
+    drain(6000);
+    progress("first offsets");
+  endtask
+
+  // Aborts on subblocks 13 to 15 followed at once by a hypothesis whose first
+  // patch starts at each row offset; the second one's cost is checked whole
+  task automatic run_abort_offsets();
+    int modes [3];
+    watchdog_limit = 60000;
+    refill_chance = 3;
+    modes = '{HOLD_HYPOTHESIS, HOLD_SUBBLOCK, EVERY_CYCLE};
+    for (int parity = 0; parity < 2; parity++) begin
+      $display("phase: aborted hypotheses of parity %0d, then row offsets 0 to 3 at once", parity);
+      if (parity == 1)
+        add_random(1);
+      for (int t = 13; t <= 15; t++) begin
+        for (int m = 0; m < 4; m++) begin
+          for (int o = 0; o < 3; o++) begin
+            recipe r;
+            add_recipe(t, modes[(t + m + o + parity) % 3], 0, 0, ORIGINAL_MIXED);
+            r = new();
+            r.target = ((m + o) % 2 == 0) ? NEVER : -1;
+            r.mode = modes[(m + 2 * o) % 3];
+            r.gap = 0;
+            r.first_row_offset = m;
+            r.first_column_offset = o;
+            r.original_style = ORIGINAL_MIXED;
+            recipes.push_back(r);
+          end
+        end
+      end
+      drain(12000);
+      progress("aborts before each offset");
+    end
+
+    $display("phase: aborts on every subblock, then a hypothesis at row offset 3");
+    for (int t = 0; t < 16; t++) begin
+      recipe r;
+      add_recipe(t, HOLD_SUBBLOCK, 0, 0, ORIGINAL_NEAR);
+      r = new();
+      r.target = NEVER;
+      r.gap = 0;
+      r.first_row_offset = 3;
+      recipes.push_back(r);
+    end
+    drain(6000);
+    progress("aborts on every subblock");
   endtask
 
   // Random traffic with resets
@@ -1081,7 +1221,9 @@ module lane_tb;
     read_buffer = 0;
     filling = -1;
     fill_rate = 100;
+    fill_rate_forced = 0;
     refill_chance = 5;
+    earliest_refills = 0;
     fills_taken = 0;
     windows_filled = 0;
     for (int b = 0; b < 2; b++) begin
@@ -1115,6 +1257,8 @@ module lane_tb;
 
     case (test_name)
       "directed": run_directed();
+      "offsets": run_offsets();
+      "abort_offsets": run_abort_offsets();
       "random": run_random();
       "reset": run_reset();
       default: report_error($sformatf("unknown test %s", test_name));
@@ -1135,6 +1279,10 @@ module lane_tb;
       if (aborts_at[0] == 0 || aborts_at[7] + aborts_at[8] == 0 || aborts_at[13] == 0 || aborts_at[14] == 0 ||
           aborts_at[15] == 0 || aborts_at[NEVER] == 0 || equal_aborts == 0)
         report_error("an abort case was not reached");
+    end
+    if (test_name == "abort_offsets") begin
+      if (aborts_at[13] < 8 || aborts_at[14] < 8 || aborts_at[15] < 8 || aborts_at[NEVER] == 0)
+        report_error("too few aborts on subblocks 13 to 15");
     end
     if (errors == 0)
       $display("BENCH PASS");
