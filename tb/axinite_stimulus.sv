@@ -280,8 +280,11 @@ package axinite_stimulus;
     // Flat window with a textured corner, so that hypotheses differ only in their last
     // subblocks and the one before the winner in its lane stops on the wanted subblock.
     // A wanted winner below 4 leaves the winner to chance.
+    // A wanted row offset of 0 to 3 moves the candidate so that the winner's patches start
+    // at that offset in their tile rows.
     static function cu_plan abort_plan(random_stream random, bit [7:0] tag, int wanted_crossing,
-                                       configuration settings, int wanted_winner, output int winner);
+                                       configuration settings, int wanted_winner, int wanted_row,
+                                       output int winner);
       cu_plan plan;
       coding_unit unit;
       logic [63:0] result;
@@ -322,6 +325,17 @@ package axinite_stimulus;
         winner = random.between(4, 31);
         if (wanted_winner >= 4)
           winner = wanted_winner;
+        if (wanted_row >= 0) begin
+          int offset_x;
+          int offset_y;
+          unit = plan_unit(plan, settings);
+          arithmetic::hypothesis_offset(unit, winner, offset_x, offset_y);
+          shift_y = -2;
+          while (((14 + shift_y + (offset_y >>> 4)) & 3) != wanted_row)
+            shift_y++;
+          plan.candidate_list[0] = translation(16 * shift_x, 16 * shift_y);
+          plan.candidate_list[1] = plan.candidate_list[0];
+        end
         if (!hypothesis_original(plan, settings, winner, 0, random))
           continue;
         unit = plan_unit(plan, settings);
@@ -404,6 +418,46 @@ package axinite_stimulus;
         cand.mv[m] += 16 * shift_x;
         cand.mv[m + 1] += 16 * shift_y;
       end
+    endfunction
+
+    // Subblocks of a hypothesis whose patch leaves the window, as a mask in raster order
+    static function bit [15:0] outside_mask(coding_unit unit, int h);
+      bit [15:0] mask;
+      int offset_x;
+      int offset_y;
+      int px;
+      int py;
+      int fx;
+      int fy;
+      mask = '0;
+      arithmetic::hypothesis_offset(unit, h, offset_x, offset_y);
+      for (int j = 0; j < 4; j++)
+        for (int i = 0; i < 4; i++)
+          if (!arithmetic::subblock_patch(unit.candidate_list[h / 32], offset_x, offset_y, unit.window_dx,
+                                          unit.window_dy, i, j, px, py, fx, fy))
+            mask[4 * j + i] = 1'b1;
+      return mask;
+    endfunction
+
+    // Translation whose subblock (0, 0) has its patch at (px, py) with phases (fx, fy)
+    static function candidate translation_at(int window_dx, int window_dy, int px, int py, int fx, int fy);
+      return translation(16 * (px + 2 + window_dx) + fx, 16 * (py + 2 + window_dy) + fy);
+    endfunction
+
+    // Candidate of the 6-parameter model whose patch origins change by the given whole samples
+    // per subblock step in i and j, on both axes
+    static function candidate sloped_candidate(random_stream random, int slope_xi, int slope_xj, int slope_yi,
+                                               int slope_yj);
+      candidate cand;
+      cand = new();
+      cand.six_parameter = 1;
+      cand.mv[0] = random.below(16);
+      cand.mv[1] = random.below(16);
+      cand.mv[2] = cand.mv[0] + 64 * (slope_xi - 4);
+      cand.mv[3] = cand.mv[1] + 64 * slope_yi;
+      cand.mv[4] = cand.mv[0] + 64 * slope_xj;
+      cand.mv[5] = cand.mv[1] + 64 * (slope_yj - 4);
+      return cand;
     endfunction
 
     // Random configuration packet

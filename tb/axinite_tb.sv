@@ -143,6 +143,8 @@ module axinite_tb;
   int words_after_complete;
   int candidates_taken;
   int rows_taken;
+  int reference_blocked_run;
+  int reference_long_stalls;
 
   // Hold test ports in functional mode
   assign scan_en = 1'b0;
@@ -389,6 +391,15 @@ module axinite_tb;
     ref_edge_time = $realtime;
     reference_taken = reference_valid && reference_ready;
     ref_taken_last = reference_taken;
+
+    // Count words that waited behind a full crossing buffer and two taken windows
+    if (reference_valid && !reference_ready && ref_rst_n && core_rst_n)
+      reference_blocked_run++;
+    if (reference_taken) begin
+      if (reference_blocked_run >= 200)
+        reference_long_stalls++;
+      reference_blocked_run = 0;
+    end
 
     if (monitors_on) begin
       if ($isunknown(reference_ready))
@@ -960,22 +971,28 @@ module axinite_tb;
       submit(plans[n]);
     wait_idle(12000);
 
-    $display("phase: ref_rst_n alone in mid-window, the source resumes in mid-window");
-    plans.delete();
-    for (int n = 0; n < 4; n++)
-      plans.push_back(new_plan(n == 3));
-    foreach (plans[n])
-      submit(plans[n]);
-    victim = plans[1];
-    after = plans[2];
-    wait_source(victim.window, 100);
-    reference_hold = 1;
-    pulse_reference_reset(7.7, 0);
-    reference_hold = 0;
-    wait_idle(12000);
-    expect_no_window(victim.tag, 1);
-    expect_no_window(after.tag, 0);
-    expect_no_window(plans[3].tag, 0);
+    // Word 0 is taken before the reset, word 191 is offered and held through it
+    for (int position = 0; position < 3; position++) begin
+      int taken [3];
+      taken = '{1, 100, 191};
+      $display("phase: ref_rst_n alone after %0d words of a window, the source resumes without a resend",
+               taken[position]);
+      plans.delete();
+      for (int n = 0; n < 4; n++)
+        plans.push_back(new_plan(n == 3 - position));
+      foreach (plans[n])
+        submit(plans[n]);
+      victim = plans[1];
+      after = plans[2];
+      wait_source(victim.window, taken[position]);
+      reference_hold = 1;
+      pulse_reference_reset((position == 1) ? 7.7 : REF_RESET_MINIMUM, 0);
+      reference_hold = 0;
+      wait_idle(12000);
+      expect_no_window(victim.tag, 1);
+      expect_no_window(after.tag, 0);
+      expect_no_window(plans[3].tag, 0);
+    end
 
     $display("phase: ref_rst_n alone in mid-window with the crossing buffer drained, the source resumes");
     plans.delete();
@@ -1386,53 +1403,79 @@ module axinite_tb;
   endtask
 
   // Stop hypotheses late before the winner. After three CUs with a winner left to chance,
-  // each lane gets a winner in an even and in an odd round from 2 on, so that the hypothesis
-  // that stops before it in the same lane has each parity.
+  // each lane gets a winner in rounds of both parities from 2 on, after the hypothesis
+  // before it in the lane stops on subblock 13, 14 or 15, with the winner's patches at each
+  // row offset 0 to 3 of their tile rows.
   task automatic run_abort();
-    watchdog_limit = 30000;
+    watchdog_limit = 40000;
     result_force_high = 1;
     initial_reset(20.0);
-    for (int variant = 0; variant < 11; variant++) begin
+    for (int variant = 0; variant < 15; variant++) begin
       configuration settings;
       cu_plan plan;
       int winner;
       int wanted;
       int wanted_winner;
+      int wanted_row;
+      int lane;
+      int round;
       wanted = (variant == 0) ? 14 : 15;
       wanted_winner = -1;
+      wanted_row = -1;
       settings = new();
       settings.lambda = 0;
       if (variant == 2)
         settings.lambda = random.between(1, 3);
       if (variant >= 3) begin
-        int lane;
-        int round;
-        lane = (variant - 3) % 4;
-        if ((variant - 3) / 4 == 0)
-          round = 2 * random.between(1, 3);
-        else
-          round = 2 * random.between(1, 3) + 1;
+        int n;
+        n = variant - 3;
+        lane = (n + n / 4) % 4;
+        round = 2 * random.between(1, 3) + (n / 4) % 2;
         wanted_winner = 4 * round + lane;
-        wanted = (variant % 2 == 0) ? 14 : 15;
+        wanted = 13 + n / 4;
+        wanted_row = n % 4;
       end
-      plan = scene::abort_plan(random, next_tag, wanted, settings, wanted_winner, winner);
-      if (plan == null && wanted_winner >= 4) begin
-        wanted = 29 - wanted;
-        plan = scene::abort_plan(random, next_tag, wanted, settings, wanted_winner, winner);
+      plan = scene::abort_plan(random, next_tag, wanted, settings, wanted_winner, wanted_row, winner);
+
+      // Other rounds of the same parity first, then other subblocks
+      for (int other = 1; other <= 2 && plan == null && wanted_winner >= 4; other++) begin
+        wanted_winner = 4 * ((round / 2 + other - 1) % 3 * 2 + 2 + round % 2) + lane;
+        plan = scene::abort_plan(random, next_tag, wanted, settings, wanted_winner, wanted_row, winner);
+      end
+      for (int other = 13; other <= 15 && plan == null && wanted_winner >= 4; other++) begin
+        if (other != wanted) begin
+          $display("note: no scene stops on subblock %0d before hypothesis %0d, trying %0d", wanted, wanted_winner,
+                   other);
+          wanted = other;
+          plan = scene::abort_plan(random, next_tag, wanted, settings, wanted_winner, wanted_row, winner);
+        end
       end
       if (plan == null) begin
         report_error($sformatf("no scene stops on subblock %0d before hypothesis %0d", wanted, wanted_winner));
       end else begin
+        int row_offset;
+        int px;
+        int py;
+        int fx;
+        int fy;
+        int offset_x;
+        int offset_y;
         next_tag++;
+        arithmetic::hypothesis_offset(scene::plan_unit(plan, settings), winner, offset_x, offset_y);
+        void'(arithmetic::subblock_patch(plan.candidate_list[0], offset_x, offset_y, plan.window_dx, plan.window_dy,
+                                         0, 0, px, py, fx, fy));
+        row_offset = py % 4;
+        if (wanted_row >= 0 && row_offset != wanted_row)
+          report_error($sformatf("winner's first patch at row offset %0d, wanted %0d", row_offset, wanted_row));
         plan.leading.push_back(arithmetic::configuration_packet(settings.lambda, settings.direction_enable,
                                                                 settings.distance_enable, settings.distance));
-        $display("CU %02h: hypothesis %0d reaches the best cost on subblock %0d, hypothesis %0d wins in the next round (lane %0d, round %0d)",
-                 plan.tag, winner - 4, wanted, winner, winner % 4, winner / 4);
+        $display("CU %02h: hypothesis %0d reaches the best cost on subblock %0d, hypothesis %0d wins in the next round (lane %0d, round %0d, first patch at row offset %0d)",
+                 plan.tag, winner - 4, wanted, winner, winner % 4, winner / 4, row_offset);
         submit(plan);
       end
     end
     submit(new_plan(1));
-    wait_idle(20000);
+    wait_idle(24000);
   endtask
 
   // Starve streams in mid-CU
@@ -1666,6 +1709,138 @@ module axinite_tb;
     wait_idle(30000);
   endtask
 
+  // One-candidate plan on a textured window whose original is the prediction of hypothesis h
+  function automatic cu_plan exact_plan(candidate cand, configuration settings, int h, int detail);
+    cu_plan plan;
+    plan = new_plan(0);
+    plan.window_dx = -16;
+    plan.window_dy = -16;
+    scene::smooth_texture(random, plan.window, detail);
+    plan.candidate_list[0] = cand;
+    plan.candidate_list[1] = cand;
+    void'(scene::hypothesis_original(plan, settings, h, 0, random));
+    plan.leading.push_back(arithmetic::configuration_packet(settings.lambda, settings.direction_enable,
+                                                            settings.distance_enable, settings.distance));
+    return plan;
+  endfunction
+
+  // Check that a plan's designed hypothesis wins with a SATD of 0
+  function automatic void expect_exact(cu_plan plan, configuration settings, int h, string what);
+    logic [63:0] expected;
+    expected = arithmetic::evaluate(scene::plan_unit(plan, settings), plan.window);
+    $display("CU %02h: %s, hypothesis %0d expected with SATD %0d", plan.tag, what, expected[53:48], expected[23:0]);
+    if (!expected[63] || expected[23:0] != 0)
+      report_error($sformatf("CU %02h: %s does not give an exact match", plan.tag, what));
+  endfunction
+
+  // Patches at every column and row offset, at the window's edges, corner subblocks just
+  // outside the window, and back-to-back CUs whose windows wait in a full crossing buffer
+  task automatic run_edges();
+    configuration settings;
+    int origins [12][2];
+    int first_results;
+    watchdog_limit = 80000;
+    result_force_high = 1;
+    initial_reset(20.0);
+    settings = settings_of(settings_packet(0, 8'hFF, 4'hF, 0, 4, 8, 16));
+
+    $display("phase: translations with subblock origins at column offsets 0 to 2, row offsets 0 to 3 and 0 and 39");
+    origins = '{'{0, 0}, '{27, 27}, '{0, 27}, '{27, 0}, '{0, 0}, '{27, 27}, '{0, 27}, '{27, 0}, '{13, 5}, '{20, 10},
+                '{5, 23}, '{1, 25}};
+    for (int n = 0; n < 12; n++) begin
+      cu_plan plan;
+      plan = exact_plan(scene::translation_at(-16, -16, origins[n][0], origins[n][1], (n < 4) ? 0 : random.below(16),
+                                              (n < 4) ? 0 : random.below(16)), settings, 0, 40);
+      expect_exact(plan, settings, 0, $sformatf("origin %0d %0d", origins[n][0], origins[n][1]));
+      submit(plan);
+    end
+    wait_idle(12000);
+
+    $display("phase: spread vectors with the least origin at 0 or the greatest at 39");
+    for (int n = 0; n < 6; n++) begin
+      cu_plan plan;
+      candidate cand;
+      int place_x;
+      int place_y;
+      int slopes [6][4];
+      // samples per subblock step of px in i and j and of py in i and j
+      slopes = '{'{13, 0, 0, 4}, '{13, 0, 0, 4}, '{0, 0, 0, 13}, '{0, 0, 0, 13}, '{8, 3, 2, 8}, '{-5, 2, 3, -5}};
+      place_x = (n < 2) ? n : ((n < 4) ? 4 : n - 4);
+      place_y = (n < 2) ? 4 : ((n < 4) ? n - 2 : n - 4);
+      cand = scene::sloped_candidate(random, slopes[n][0], slopes[n][1], slopes[n][2], slopes[n][3]);
+      scene::place_extreme(cand, -16, -16, place_x, place_y);
+      plan = exact_plan(cand, settings, 0, 40);
+      expect_exact(plan, settings, 0, $sformatf("spread %0d placed %0d %0d", n, place_x, place_y));
+      submit(plan);
+    end
+    wait_idle(12000);
+
+    $display("phase: each corner subblock alone one sample outside the window, both axes, both edges");
+    for (int n = 0; n < 16; n++) begin
+      cu_plan plan;
+      candidate cand;
+      coding_unit unit;
+      bit [15:0] outside;
+      int corner_i;
+      int corner_j;
+      int axis;
+      int high;
+      int sign_i;
+      int sign_j;
+      logic [63:0] expected;
+      corner_i = 3 * (n % 2);
+      corner_j = 3 * ((n / 2) % 2);
+      axis = (n / 4) % 2;
+      high = n / 8;
+      // the corner is the least origin on its axis, or the greatest
+      sign_i = ((corner_i == 0) != (high == 1)) ? 1 : -1;
+      sign_j = ((corner_j == 0) != (high == 1)) ? 1 : -1;
+      if (axis == 0)
+        cand = scene::sloped_candidate(random, 3 * sign_i, 3 * sign_j, 0, 4);
+      else
+        cand = scene::sloped_candidate(random, 4, 0, 3 * sign_i, 3 * sign_j);
+      scene::place_extreme(cand, -16, -16, (axis == 0) ? 2 + high : 4, (axis == 1) ? 2 + high : 4);
+      plan = exact_plan(cand, settings_of(settings_packet(0, 8'hFF, 4'hF, 0, 16, 4, 8)), 0, 120);
+      unit = scene::plan_unit(plan, settings_of(settings_packet(0, 8'hFF, 4'hF, 0, 16, 4, 8)));
+      outside = scene::outside_mask(unit, 0);
+      expected = arithmetic::evaluate(unit, plan.window);
+      $display("CU %02h: subblock (%0d, %0d) alone at %s %0d, outside mask %04h, hypothesis %0d expected with SATD %0d",
+               plan.tag, corner_i, corner_j, (axis == 0) ? "px" : "py", high ? 40 : -1, outside, expected[53:48],
+               expected[23:0]);
+      if (outside != 16'(1 << (4 * corner_j + corner_i)))
+        report_error($sformatf("CU %02h: the corner subblock is not the only one outside the window", plan.tag));
+      submit(plan);
+    end
+    wait_idle(20000);
+
+    $display("phase: back-to-back CUs, windows waiting in a full crossing buffer, winners reading tile (0, 0) in the last round");
+    first_results = result_edges.size();
+    reference_long_stalls = 0;
+    for (int n = 0; n < 5; n++) begin
+      cu_plan plan;
+      configuration swap_settings;
+      int lane;
+      int fx;
+      int fy;
+      lane = n % 4;
+      swap_settings = settings_of(settings_packet(0, 8'hFF, 4'hF, 16, 32, 48, 64));
+      fx = random.below(16);
+      fy = random.below(16);
+      // the winner 28 + lane moves by (-1, -1) times its distance to the origin (0, 0)
+      plan = exact_plan(scene::translation_at(-16, -16, lane + 1, lane + 1, fx, fy), swap_settings, 28 + lane, 40);
+      expect_exact(plan, swap_settings, 28 + lane, $sformatf("winner %0d at origin (0, 0)", 28 + lane));
+      submit(plan);
+    end
+    wait_idle(12000);
+    for (int n = first_results + 1; n < result_edges.size(); n++)
+      if (result_edges[n] - result_edges[n - 1] != 8 * ROUND_CYCLES)
+        report_error($sformatf("results %0d and %0d are %0d cycles apart, not back to back", n - 1, n,
+                               result_edges[n] - result_edges[n - 1]));
+    $display("%0d windows waited behind a full crossing buffer", reference_long_stalls);
+    if (reference_long_stalls < 3)
+      report_error("fewer than 3 windows waited behind a full crossing buffer at a buffer swap");
+  endtask
+
   // Run the selected test
   initial begin
     int failures;
@@ -1728,6 +1903,8 @@ module axinite_tb;
     words_after_complete = 0;
     candidates_taken = 0;
     rows_taken = 0;
+    reference_blocked_run = 0;
+    reference_long_stalls = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1756,6 +1933,7 @@ module axinite_tb;
       "starve": run_starve();
       "backpressure": run_backpressure();
       "displacement": run_displacement();
+      "edges": run_edges();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
