@@ -77,7 +77,8 @@
       "+test=abort",
       "+test=starve",
       "+test=backpressure",
-      "+test=displacement"
+      "+test=displacement",
+      "+test=edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -65,7 +65,8 @@
       "+test=abort",
       "+test=starve",
       "+test=backpressure",
-      "+test=displacement"
+      "+test=displacement",
+      "+test=edges"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"
