@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by readers who had no part
+The plan was reviewed three times against the requirements by readers who had no part
 in it, working concrete cases by hand. Every finding below was shown to fail
 on the plan as it then stood, and each was fixed in the specification before
 the RTL was written. The last column names the bench run (``+test=NAME`` of
@@ -176,3 +176,75 @@ Second review
      - A CU uses the version in force at its first candidate; a packet
        between its candidates applies from the next CU.
      - ``+test=config``
+
+Width 6 review
+--------------
+
+The plan was reviewed again after ``HFILT_WIDTH`` went from 4 to 6 with the
+tiled window. Each case was worked through the width-6 design, and each has
+a run of the lane's own testbench (``lane_tb``, ``+test=NAME``), the
+top-level testbench or an assertion of the RTL that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - A patch at row offset 3 yields one usable row from its first tile
+       pair, so the row buffer holds rows of two hypotheses at once. With
+       each stage clock-gated by the abort bit of the hypothesis it held,
+       an abort of hypothesis A froze the buffer, and the first rows of
+       hypothesis B were lost.
+     - serious
+     - The abort bit is indexed by hypothesis parity, and every stage,
+       row-buffer entry and row-store entry is written only when the bit of
+       the data being written is clear. The accumulator output and the cost
+       port are never gated.
+     - ``lane_tb`` ``+test=abort_offsets`` (aborts on subblocks 13 to 15,
+       then row offsets 0 to 3); top ``+test=abort`` (the next round's
+       winner at each row offset)
+   * - 15
+     - The lane is about 20 cycles deep, so the cost came back later than
+       the 21 cycles counted, and a subblock's original block, used about
+       13 cycles after it arrived, was overwritten in a store of two by the
+       blocks 6 and 12 cycles behind it.
+     - moderate
+     - The latency is counted edge by edge (24 in the lane, 28 to cost
+       select). The lane keeps the original block in three registers.
+     - ``FIGURE cost_return_cycles`` of ``+test=workload`` (28); every run
+       of ``lane_tb`` checks each hypothesis's cost, and its partial sums at
+       each abort, against the model
+   * - 16
+     - Subblock vectors come at the issue rate, so a hypothesis whose only
+       patch outside the window was subblock 15 was found invalid after 15
+       subblocks had been issued, and tile column 16 wrapped into the next
+       tile row.
+     - serious
+     - Settled at width 4 and kept: validity from the four corner
+       subblocks, one round ahead, on the full-width origin.
+     - top ``+test=edges`` (each corner subblock alone one sample outside,
+       both axes, both edges; origins 0 and 39)
+   * - 17
+     - After ``ref_rst_n`` in mid-window, with the source resuming without a
+       resend, the next first word belongs to the next CU; without a tag
+       compare every later CU ran on its successor's window.
+     - serious
+     - Settled at width 4 and kept: a complete window with a later tag
+       retires the oldest waiting CU with a no-window result.
+     - top ``+test=reset_alone`` (resets after words 1, 100 and 191 of a
+       window)
+   * - 18
+     - At the ping-pong swap the next window's first fill could meet the
+       old CU's last read of the same single-port bank.
+     - moderate
+     - Settled at width 4 and kept: a buffer is filled only after its CU
+       closes, 30 cycles after the last issue, while the lane's last read
+       of it is 9 cycles after the issue.
+     - lane assertion ``bank_collision``; top assertions on the fill and
+       read spacing of each buffer; top ``+test=edges`` (back-to-back CUs
+       with windows waiting in a full crossing buffer)
