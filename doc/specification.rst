@@ -760,21 +760,16 @@ Aspect ratios are long side to short side.
 Lane
 ~~~~
 
-The plan sized the lane for 26,000 cells and 3,700 um2 of cells after scan.
-The RTL synthesizes to about 13,000 cells (the first synthesis, with its own
-constraints, gave 13,024; the project's synthesis after the arithmetic
-rework gives 13,063), and the first routed pass had 2,417 um2 of cells with
-taps, so the planned size is corrected to about 13,000 cells a lane. The
-function is neither padded nor cut.
-
+The lane's size follows from its first placement at width 6, which took
+3,870 um2 of cells with taps beside 5,618 um2 of SRAM. The width-4 lane grew
+by 4% from placement to routing, so 52% needs a core of about 18,550 um2.
 Utilization is the area of the cells (taps included, fill excluded) and
-macros over the core of the routed lane, and the target is 52%. The first
-routed pass gave 2,417 um2 of cells beside 5,618 um2 of SRAM, so the core is
-about 15,400 um2: the lane is 172.8 x 90.72 um (1.9:1), with a core of
-171.72 x 89.64 um. The 84 um SRAMs set the height.
+macros over the core of the routed lane. The lane is 194.4 x 97.2 um
+(2.0:1), with a core of 193.32 x 96.12 um. The 84 um SRAMs stand at the
+north edge of the core, with rows of logic below them.
 
 Every port is on the south edge (a long edge), on M5, mostly in its middle
-half, facing the top's spine. The SRAMs stand upright (84 um of the 90.72) as
+half, facing the top's spine. The SRAMs stand upright (84 um of the 97.2) as
 two facing pairs: buffer 0's bank 0 (MY) and bank 1 (R0) at the west end with
 their pins into a shared channel, and buffer 1's pair alike at the east end.
 The RTL selects the buffer before a single aligner, so the aligner, the
@@ -784,7 +779,7 @@ registers. The
 port registers, the abort compare and its flop sit in the south third, next to
 the ``best_cost`` pins.
 
-The south third of the lane (30.24 um) carries no M6 wires or straps. That band is a
+The south third of the lane (32.4 um) carries no M6 wires or straps. That band is a
 third of the lane's M6 tracks and is reserved for the top's wires that cross
 the lane. Signals route on M2 to M6, and the supply pins are on M6 outside the
 band.
@@ -793,8 +788,8 @@ Top
 ~~~
 
 The top's outline follows from the lane's. It is two lanes, the 12 um
-channel and a 60 um front end wide, and two lanes and a 22 um spine tall,
-about 420 x 204 um (2.1:1) for the lane above. The front end along the west
+channel and a 60 um front end wide, and two lanes and a 22 um spine tall:
+461.862 x 217.35 um (2.1:1) for the lane above. The front end along the west
 edge holds the candidate intake and the candidate model memory (MY, pins east)
 in the middle, the reference FIFO under the ``reference_`` pins at the
 north-west, the original memory (MY) over the ``original_`` pins at the
@@ -860,10 +855,20 @@ level's cell area, and is proved equivalent to the frozen RTL.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 267542e, after the first full pass of both
-levels. Later RTL changes need a reason from a report, a review or a failing
-test. The outlines that the floorplan and the 52% lane utilization give
-are:
+The RTL was first frozen at commit 267542e, at width 4, after the first full
+pass of both levels. The freeze was lifted for the change of
+``HFILT_WIDTH`` from 4 to 6, because the synthesis report of the routed lane
+gave 13,059 cells at width 4 against the 26,000 planned. The window is
+stored as tiles, the lane's datapath and control were rebuilt for the
+6-cycle step, and the top runs at that step. The change of the reference
+FIFO's clear request for the minimum reset length (commit 8a34a3a) was made
+while the freeze was lifted. The width-4 figures are kept in the run
+records as history.
+
+The RTL is frozen again at commit 56903cd, after both levels at width 6
+passed sign-off. Later RTL changes need a reason from a report, a review or
+a failing test. The outlines that the floorplan and the 52% lane
+utilization give are:
 
 .. list-table::
    :header-rows: 1
@@ -872,20 +877,16 @@ are:
      - Die (um)
      - Core (um)
    * - ``axinite_lane``
-     - 172.8 x 90.72 (15,676 um2)
-     - 171.72 x 89.64 (15,393 um2)
+     - 194.4 x 97.2 (18,895.7 um2)
+     - 193.32 x 96.12 (18,581.9 um2)
    * - ``axinite_top``
-     - 418.662 x 204.39 (85,570 um2)
-     - 417.582 x 203.31 (84,899 um2)
+     - 461.862 x 217.35 (100,386 um2)
+     - 460.782 x 216.27 (99,653 um2)
 
+At width 4 the outlines were 172.8 x 90.72 um for the lane and
+418.662 x 204.39 um for the top.
 
-The freeze was lifted for the change of ``HFILT_WIDTH`` from 4 to 6, because
-the synthesis report of the routed lane gave 13,059 cells at width 4 against
-the 26,000 planned. The window is stored as tiles, the lane's datapath and
-control were rebuilt for the 6-cycle step, and the top runs at that step.
-The width-4 figures are kept in the run records as history.
-
-Changes after the freeze:
+Changes after the first freeze, kept in the RTL at width 6:
 
 .. list-table::
    :header-rows: 1
@@ -900,15 +901,3 @@ Changes after the freeze:
      - The top's gate-level simulation from random start seed 1 failed at
        time 0: the lane's ``origin_range`` assertion fired on registers
        that power-up had filled before any reset acted.
-   * - 8a34a3a
-     - ``core_rst_n`` forces the reference FIFO's clear request at its first
-       ``core_clk`` edge, and the ``sync_cell`` that brought the write
-       side's copy of the core reset back to the read side is removed. The
-       top's netlist loses its two registers; the lane's is unchanged.
-     - The four-state check from power-up with ``core_rst_n`` alone held
-       for the 5 ns minimum found ``reference_ready``, and later every
-       control output, unknown: the request was forced only after the
-       returned reset, so its acknowledge was still unknown when the read
-       side first used it. The synthesized top of the frozen RTL still
-       failed at 6.5 ns at one of 64 clock phases, and passed at 7 ns at
-       all of them.

@@ -221,6 +221,46 @@ and area the standard-cell area with taps, memories excluded.
      -
      -
      - 34f1a8d
+   * - ``lane6_place_2``
+     - lane
+     - detailed placement
+     - +46.3
+     - 0
+     - +11.2
+     - 0
+     -
+     - 3,893
+     - 450a556
+   * - ``top6_route_4``
+     - top
+     - GDS
+     - +7.8
+     - 0
+     - +10.0
+     -
+     -
+     -
+     - c87e1ba
+   * - ``lane6_signoff_1``
+     - lane
+     - sign-off, SIGNOFF PASS
+     - +34.4
+     - 0
+     - +9.6
+     -
+     - 0
+     - 3,976.5
+     - RTL 56903cd, flow c87e1ba
+   * - ``top6_signoff_1``
+     - top
+     - sign-off, SIGNOFF PASS
+     - +56.5
+     - 0
+     - +9.3
+     -
+     - 0
+     - 3,918.8
+     - RTL 56903cd, flow c87e1ba
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -230,7 +270,7 @@ Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_signoff_2_report.txt``, ``lane_drc_seeds.rst``, ``top_signoff_3.rst``
 (``top_signoff_3`` and ``top_signoff_4``, with ``top_signoff_4_report.txt``),
 ``flat_timing_1.rst``, ``clean_rebuild_1.rst``, ``bench_1.rst``, ``mutants_top_1.rst`` and
-``mutants_2.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
+``mutants_2.rst``; at width 6, ``width6_layout_1.rst`` (``lane6_place_1`` to ``top6_route_4``) and ``width6_signoff_1.rst`` with ``lane6_signoff_1_report.txt`` and ``top6_signoff_1_report.txt``. ``lane_synth_1`` is the RTL's first synthesis, with its
 own constraints and no scan: 13,024 cells against the planned 26,000, which
 the specification corrects. ``signoff.csv`` holds the figures that
 sign-off's record check compares.

@@ -1,30 +1,30 @@
 name,figure,value
-axinite_lane,bench_cost_return_cycles,26
-axinite_lane,bench_cu_cycles,2304
-axinite_lane,cell_area_um2,2336.58
-axinite_lane,core_area_um2,15393
-axinite_lane,die_area_um2,15676.4
+axinite_lane,bench_cost_return_cycles,28
+axinite_lane,bench_cu_cycles,1536
+axinite_lane,cell_area_um2,3976.51
+axinite_lane,core_area_um2,18581.9
+axinite_lane,die_area_um2,18895.7
 axinite_lane,excepted_endpoints,0
 axinite_lane,exceptions,4
-axinite_lane,hold_slack_ns,0.009705
+axinite_lane,hold_slack_ns,0.009576
 axinite_lane,period_ns,0.84175
-axinite_lane,power_mw,38.4875
-axinite_lane,setup_slack_ns,0.040781
-axinite_lane,synth_cells,13126
-axinite_lane,timed_endpoints,9340
-axinite_lane,wire_length_um,137521
-axinite_top,bench_cost_return_cycles,26
-axinite_top,bench_cu_cycles,2304
-axinite_top,cell_area_um2,3778
-axinite_top,core_area_um2,84898.6
-axinite_top,die_area_um2,85570.3
+axinite_lane,power_mw,42.3872
+axinite_lane,setup_slack_ns,0.034381
+axinite_lane,synth_cells,20632
+axinite_lane,timed_endpoints,18204
+axinite_lane,wire_length_um,198602
+axinite_top,bench_cost_return_cycles,28
+axinite_top,bench_cu_cycles,1536
+axinite_top,cell_area_um2,3918.81
+axinite_top,core_area_um2,99653.3
+axinite_top,die_area_um2,100386
 axinite_top,excepted_endpoints,2002
 axinite_top,exceptions,10
-axinite_top,hold_slack_ns,0.007505
+axinite_top,hold_slack_ns,0.009271
 axinite_top,max_delays_ns,10.8417
 axinite_top,period_ns,0.84175
-axinite_top,power_mw,185.306
-axinite_top,setup_slack_ns,0.06212
-axinite_top,synth_cells,16988
+axinite_top,power_mw,201.763
+axinite_top,setup_slack_ns,0.056546
+axinite_top,synth_cells,17145
 axinite_top,timed_endpoints,27030
-axinite_top,wire_length_um,275013
+axinite_top,wire_length_um,313079
