@@ -1737,24 +1737,37 @@ module axinite_tb;
   // outside the window, and back-to-back CUs whose windows wait in a full crossing buffer
   task automatic run_edges();
     configuration settings;
-    int origins [12][2];
     int first_results;
     watchdog_limit = 80000;
     result_force_high = 1;
     initial_reset(20.0);
     settings = settings_of(settings_packet(0, 8'hFF, 4'hF, 0, 4, 8, 16));
 
-    $display("phase: translations with subblock origins at column offsets 0 to 2, row offsets 0 to 3 and 0 and 39");
-    origins = '{'{0, 0}, '{27, 27}, '{0, 27}, '{27, 0}, '{0, 0}, '{27, 27}, '{0, 27}, '{27, 0}, '{13, 5}, '{20, 10},
-                '{5, 23}, '{1, 25}};
-    for (int n = 0; n < 12; n++) begin
+    $display("phase: translations with subblock origins at column offsets 0 to 2, row offsets 0 to 3 and 0 and 39, winners in every lane");
+    for (int n = 0; n < 24; n++) begin
       cu_plan plan;
-      plan = exact_plan(scene::translation_at(-16, -16, origins[n][0], origins[n][1], (n < 4) ? 0 : random.below(16),
-                                              (n < 4) ? 0 : random.below(16)), settings, 0, 40);
-      expect_exact(plan, settings, 0, $sformatf("origin %0d %0d", origins[n][0], origins[n][1]));
+      configuration lane_settings;
+      int columns [6];
+      int rows [8];
+      int distance [4];
+      int lane;
+      int px;
+      int py;
+      columns = '{0, 1, 2, 25, 26, 27};
+      rows = '{0, 1, 2, 3, 24, 25, 26, 27};
+      lane = n % 4;
+      px = columns[(n / 4) % 6];
+      py = rows[(n + n / 8) % 8];
+      // distance 0 in the winner's lane, so that hypothesis lane is the first exact match
+      distance = '{4, 8, 16, 32};
+      distance[lane] = 0;
+      lane_settings = settings_of(settings_packet(0, 8'hFF, 4'hF, distance[0], distance[1], distance[2], distance[3]));
+      plan = exact_plan(scene::translation_at(-16, -16, px, py, (n < 12) ? 0 : random.below(16),
+                                              (n < 12) ? 0 : random.below(16)), lane_settings, lane, 40);
+      expect_exact(plan, lane_settings, lane, $sformatf("origin %0d %0d in lane %0d", px, py, lane));
       submit(plan);
     end
-    wait_idle(12000);
+    wait_idle(24000);
 
     $display("phase: spread vectors with the least origin at 0 or the greatest at 39");
     for (int n = 0; n < 6; n++) begin
