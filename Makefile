@@ -642,3 +642,38 @@ signoff-lane: lane-gds lane-views lane-clock-slew
 
 signoff-top: top-gds top-clock-slew signoff-lane
 	signoff run signoff/axinite_top.toml --out build/signoff/axinite_top
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Views of the top for chip integration, written from its final database
+# like the lane's: the abstract, with every layer that the top uses
+# reserved, and a timing view of each corner, each written in a session
+# with that corner alone, from the extracted top and its constraints
+# without set_driving_cell
+TOP_VIEWS = $(TOP)/views
+VIEW_CORNERS = slow fast typical
+TOP_LEF = $(TOP_VIEWS)/axinite_top.lef
+TOP_LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/axinite_top_$(corner).lib)
+TOP_VIEW_INPUTS = $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(TOP_COMMON_SETTINGS) \
+  $(TOP_SETTINGS)/view_timing.tcl $(TOP_SETTINGS)/view_abstract.tcl
+
+.PHONY: top-views
+top-views: $(TOP_LEF) $(TOP_LIBERTY_VIEWS)
+
+$(eval $(call input_sum,$(TOP_VIEWS)/sums/top_views.sum,$(TOP_VIEW_INPUTS)))
+
+$(TOP_LEF) $(TOP_LIBERTY_VIEWS) &: $(TOP_VIEWS)/sums/top_views.sum | $(TOP)/final.odb
+	@echo "Writing the top's views"
+	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS)/top_view.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(TOP_FLOW) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/$(TOP_SETTINGS)/view_timing.tcl RUN_LOG_NAME_STEM=view_$$corner \
+	    TOP_DATABASE=$(CURDIR)/$(TOP)/final.odb TOP_SPEF=$(CURDIR)/$(TOP)/final.spef \
+	    VIEW_SDC=$(CURDIR)/$(TOP_VIEWS)/top_view.sdc VIEW_LIBERTY=$(CURDIR)/$(TOP_VIEWS)/axinite_top_$$corner.lib.new \
+	    run > $(TOP_VIEWS)/view_$$corner.log 2>&1 || exit 1; \
+	done
+	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/$(TOP_SETTINGS)/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract \
+	  TOP_DATABASE=$(CURDIR)/$(TOP)/final.odb VIEW_LEF=$(CURDIR)/$(TOP_LEF).new run > $(TOP_VIEWS)/view_abstract.log 2>&1
+	for corner in $(VIEW_CORNERS); do mv $(TOP_VIEWS)/axinite_top_$$corner.lib.new $(TOP_VIEWS)/axinite_top_$$corner.lib; done
+	mv $(TOP_LEF).new $(TOP_LEF)
