@@ -659,7 +659,7 @@ TOP_LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/axinite_top_$(
 TOP_VIEW_INPUTS = $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(TOP_COMMON_SETTINGS) \
   $(TOP_SETTINGS)/view_timing.tcl $(TOP_SETTINGS)/view_abstract.tcl
 
-.PHONY: top-views
+.PHONY: top-views views
 top-views: $(TOP_LEF) $(TOP_LIBERTY_VIEWS)
 
 $(eval $(call input_sum,$(TOP_VIEWS)/sums/top_views.sum,$(TOP_VIEW_INPUTS)))
@@ -677,3 +677,32 @@ $(TOP_LEF) $(TOP_LIBERTY_VIEWS) &: $(TOP_VIEWS)/sums/top_views.sum | $(TOP)/fina
 	  TOP_DATABASE=$(CURDIR)/$(TOP)/final.odb VIEW_LEF=$(CURDIR)/$(TOP_LEF).new run > $(TOP_VIEWS)/view_abstract.log 2>&1
 	for corner in $(VIEW_CORNERS); do mv $(TOP_VIEWS)/axinite_top_$$corner.lib.new $(TOP_VIEWS)/axinite_top_$$corner.lib; done
 	mv $(TOP_LEF).new $(TOP_LEF)
+
+# Hand-off views of the base revision, each level in build/views/LEVEL/:
+# GDS, abstract LEF, Liberty of each corner, netlist, SPEF and the
+# constraints written with the final database. This block collects the
+# base revision alone; the ECO revision's views go in a block of their own
+# after it.
+VIEWS = build/views
+VIEW_LEVELS = lane top
+VIEW_SOURCE_lane = $(LANE)
+VIEW_SOURCE_top = $(TOP)
+VIEW_MODELS_lane = $(LANE_VIEWS)
+VIEW_MODELS_top = $(TOP_VIEWS)
+VIEW_FILES =
+
+# Copy one view under its hand-off name
+define handoff_view
+VIEW_FILES += $(1)
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(VIEW_LEVELS),\
+  $(foreach kind,gds v spef sdc,\
+    $(eval $(call handoff_view,$(VIEWS)/$(level)/axinite_$(level).$(kind),$(VIEW_SOURCE_$(level))/final.$(kind))))\
+  $(foreach view,axinite_$(level).lef $(foreach corner,$(VIEW_CORNERS),axinite_$(level)_$(corner).lib),\
+    $(eval $(call handoff_view,$(VIEWS)/$(level)/$(view),$(VIEW_MODELS_$(level))/$(view)))))
+
+views: $(VIEW_FILES)
