@@ -1,0 +1,321 @@
+Axinite-ME integration
+======================
+
+Axinite-ME is delivered as one hardened block, ``axinite_top``, of
+461.862 x 217.35 um in the ASAP7 kit. It holds the front end, the spine and
+four instances of the hardened lane ``axinite_lane``, whose layout is merged
+into the top's GDS. Your SoC carries two units, one for each encoding pipe.
+What the ports do is given in the *Axinite-ME interface*, and how the unit
+is built in the *Axinite-ME specification*.
+
+Views
+-----
+
+``make views`` writes the views of both levels of the base revision. You
+place and time the top from ``build/views/top/``. The lane's views in
+``build/views/lane/`` are needed only to time or simulate the top flat, with
+the lane's netlist and parasitics read for each of ``u_lane0`` to
+``u_lane3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File (``build/views/top/``)
+     - Contents
+   * - ``axinite_top.gds``
+     - Layout, with the lanes' and memories' layouts inside
+   * - ``axinite_top.lef``
+     - Abstract: pins, and M1 to M9 reserved over the whole block
+   * - ``axinite_top_slow.lib``, ``axinite_top_fast.lib``, ``axinite_top_typical.lib``
+     - Timing views at SS, FF and TT
+   * - ``axinite_top.v``
+     - Netlist, with the lanes and memories as blocks
+   * - ``axinite_top.spef``
+     - Extracted parasitics of the top's own nets
+   * - ``axinite_top.sdc``
+     - Constraints, written with the final layout
+
+The lane's folder holds the same kinds of file, named ``axinite_lane``.
+
+Each timing view was written in a session with its corner alone, from the
+extracted layout and the top's constraints without ``set_driving_cell``, so
+that no other corner's delays and no driver's delay are counted in. The
+clock's source latency is zero in the views, so every arc counts from the
+clock port and includes the top's insertion delay. The network latency
+from each clock port to the top's registers and the lanes' clock pins was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` (ps)
+     - ``ref_clk`` (ps)
+   * - slow
+     - 274 to 570
+     - 168 to 216
+   * - fast
+     - 169 to 350
+     - 98 to 129
+   * - typical
+     - 207 to 430
+     - 124 to 160
+
+Inside each lane, ``core_clk`` reaches the registers another 129 to 208 ps
+later at the slow corner. The memories have typical-corner Liberty only,
+which the top carries with a 10% derate at every corner, so the slow and
+fast views' figures on memory paths are estimates.
+
+The constraints hold both clocks, the port budgets below and the crossings,
+with ``scan_en`` and ``test_mode`` left free. For functional timing, hold
+both at 0 by case analysis. For scan shift, hold both at 1 and run both
+clocks at 10 ns.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - Period
+     - Edge
+     - Notes
+   * - ``core_clk``
+     - 841.75 ps
+     - west
+     - 1,188 MHz; clocks the whole unit, the lanes included
+   * - ``ref_clk``
+     - 1,250 ps
+     - north
+     - 800 MHz, asynchronous to ``core_clk``; clocks the reference port
+       and the write side of the reference buffer
+
+Both clocks are constrained with 25 ps of setup and 5 ps of hold
+uncertainty, and the top's trees keep their slew within 80 ps at the slow
+corner. Every
+path between the two clocks is bounded by one ``core_clk`` period and has no
+hold check, as the *Axinite-ME specification* explains under "Clocks".
+Keep those constraints rather than declaring the clocks as groups, which
+would drop the bound. The two clocks may come from any sources, with any
+phase.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released
+synchronously inside the unit. Each is bounded by one ``core_clk`` period
+from its port and has no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Minimum length
+     - At the nominal clocks
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles and 4 ``ref_clk`` cycles
+     - 5 ns
+   * - ``ref_rst_n``
+     - 4 ``ref_clk`` cycles
+     - 5 ns
+
+Either reset may be applied alone. Its effect on each stream is given in
+the *Axinite-ME interface*, section "Resets". A shorter ``core_rst_n`` may
+let the reference buffer's read side take the acknowledge of an earlier
+clear, as the *Axinite-ME specification* explains under "Resets".
+
+Port budgets
+------------
+
+An input delay is the time after the clock edge in which your logic
+delivers the input to the pin, and an output delay the time that your logic
+takes from the pin. Both count from the mean arrival of the clock at the
+top's registers, so the top's insertion delay is already allowed for. Every
+minimum is 0 ps. Each input is assumed to be driven by a
+``BUFx4_ASAP7_75t_L``, and each output to drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 11 9 14 13 13
+
+   * - Ports
+     - Edge
+     - Layer
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - ``candidate_valid``, ``candidate_data[127:0]``, ``candidate_ready``
+     - west
+     - M4
+     - ``core_clk``
+     - 300
+     - 300
+   * - ``result_ready``, ``result_valid``, ``result_data[63:0]``
+     - west
+     - M4
+     - ``core_clk``
+     - 380
+     - 380
+   * - ``original_valid``, ``original_data[159:0]``, ``original_ready``
+     - south
+     - M5
+     - ``core_clk``
+     - 340
+     - 340
+   * - ``reference_valid``, ``reference_data[127:0]``, ``reference_ready``
+     - north
+     - M5
+     - ``ref_clk``
+     - 620
+     - 620
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - west
+     - M4
+     - ``core_clk``
+     - 300
+     - 300
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - west
+     - M4
+     - ``ref_clk``
+     - 300
+     - 300
+   * - ``scan_en``, ``test_mode``
+     - west
+     - M4
+     - static
+     - 0
+     -
+   * - ``core_rst_n``, ``ref_rst_n``
+     - west
+     - M4
+     - async
+     - 841.75 max
+     -
+   * - ``core_clk``
+     - west
+     - M4
+     -
+     -
+     -
+   * - ``ref_clk``
+     - north
+     - M5
+     -
+     -
+     -
+
+The candidate and result pins lie along the west edge, the reference pins
+above the front end on the north edge and the original pins below it on
+the south edge. The abstract gives every pin's position.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the top's M9 straps: 22 of each supply, 1.6 um
+wide, running the full height of the block. They stand in pairs, ``VSS``
+1 um west of ``VDD``, a pair every 20.64 um. The top's analysis feeds its
+grid at these straps, so your grid must reach every strap.
+
+The specification's static drop limit of 3% a rail is shared between the
+levels, since their drops add. Both shares count from the top's M9 straps,
+so the drop of your own grid above them is not part of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Fed at
+     - Measured
+   * - ``axinite_lane``
+     - 2.0%
+     - its M6 supply pins
+     - 0.52%; 1.00% in the reserved band
+   * - ``axinite_top``
+     - 1.0%
+     - its M9 straps
+     - 0.89%, with the lanes' power
+
+The analysis counts 5 mW for each ``fakeram_256x128`` and 6 mW for each
+``fakeram7_64x256``. The measured figures are from the base revision's
+sign-off runs and the project's own check of the band.
+
+The lane's reserved band
+------------------------
+
+Each lane keeps the south third of its area (32.4 um) free of M6 wires and
+straps, which is a third of its M6 tracks. The top's fill and original-block
+buses cross every lane there on M6 and M7, so the band is taken at the top,
+and the top's abstract reserves it with the rest: every layer from M1 to
+M9 is reserved over the whole top, so none of your wires can cross it. The
+band matters only where you use the lane's
+abstract: it leaves M6 open below 32.4 um, and the lane's supply pins are
+on M6 above the band. ``u_lane0`` and ``u_lane1`` stand north of the spine
+(R0), and ``u_lane2`` and ``u_lane3`` south of it (MX), each with its band
+along the spine.
+
+Test
+----
+
+The unit has full scan with clock gating. ``scan_en`` and ``test_mode`` must
+be held at 0 in functional use. To shift, hold both at 1, hold both resets
+high, and run both clocks at 10 ns. ``test_mode`` holds every clock gate open
+and lets each reset input drive its synchronizer's output directly, so a
+low reset clears the chains. Each chain stays in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - Chain
+     - Clock
+     - Flops
+     - Notes
+   * - ``scan_in[4n+k]`` to ``scan_out[4n+k]``, k = 0 to 2
+     - ``core_clk``
+     - 1,063
+     - lane n's chain k, inverted
+   * - ``scan_in[4n+3]`` to ``scan_out[4n+3]``
+     - ``core_clk``
+     - 1,062
+     - lane n's chain 3, not inverted
+   * - ``scan_in[16]``, ``scan_in[17]`` to the same ``scan_out``
+     - ``core_clk``
+     - 1,607
+     - top, inverted
+   * - ``scan_in[18]`` to ``scan_out[18]``
+     - ``core_clk``
+     - 1,605
+     - top, inverted
+   * - ``scan_in[19]`` to ``scan_out[19]``
+     - ``ref_clk``
+     - 1,045
+     - top, inverted
+
+The chains hold all 22,868 scan flops. Their lengths and polarities were
+traced in the final netlists by the project's scan shift check, which
+shifts a pattern through every chain. The scan flops have an inverting
+output only, so a chain inverts where it passes an odd number of them.
+The *Axinite-ME specification* describes the chains under "Scan".
+
+Two units in the SoC
+--------------------
+
+The SoC holds two instances of ``axinite_top``, one for each encoding pipe.
+They share no state: no port of one connects to the other, and each has its
+own candidate, original, reference and result streams, its own resets and
+its own 20 scan chains. The same views serve both instances. The two may be
+clocked from the same ``core_clk`` and ``ref_clk`` sources, and either may be
+reset or tested while the other runs. Count the power of both in
+your grid; each instance's drop is within its own shares above.
+
+ECO revision
+------------
+
+The views above are those of the base revision. The hold and transition
+ECO revision, which the *Axinite-ME specification* describes under "ECO",
+is made on the routed databases of both levels and gets views of its own.
