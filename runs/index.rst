@@ -261,6 +261,16 @@ and area the standard-cell area with taps, memories excluded.
      - 0
      - 3,918.8
      - RTL 56903cd, flow c87e1ba
+   * - ``clean_rebuild_2``
+     - both
+     - sign-off, SIGNOFF PASS
+     - +34.4, +56.5
+     - 0
+     - +9.6, +9.3
+     -
+     - 0
+     - 3,976.5, 3,918.8
+     - a77740b, clean clone
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -270,7 +280,7 @@ Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_signoff_2_report.txt``, ``lane_drc_seeds.rst``, ``top_signoff_3.rst``
 (``top_signoff_3`` and ``top_signoff_4``, with ``top_signoff_4_report.txt``),
 ``flat_timing_1.rst``, ``clean_rebuild_1.rst``, ``bench_1.rst``, ``mutants_top_1.rst`` and
-``mutants_2.rst``; at width 6, ``width6_layout_1.rst`` (``lane6_place_1`` to ``top6_route_4``) and ``width6_signoff_1.rst`` with ``lane6_signoff_1_report.txt`` and ``top6_signoff_1_report.txt``. ``lane_synth_1`` is the RTL's first synthesis, with its
+``mutants_2.rst``; at width 6, ``width6_layout_1.rst`` (``lane6_place_1`` to ``top6_route_4``) and ``width6_signoff_1.rst`` with ``lane6_signoff_1_report.txt`` and ``top6_signoff_1_report.txt``, and ``clean_rebuild_2.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
 own constraints and no scan: 13,024 cells against the planned 26,000, which
 the specification corrects. ``signoff.csv`` holds the figures that
 sign-off's record check compares.
