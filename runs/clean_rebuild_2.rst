@@ -16,8 +16,10 @@ the project's own checks, in about 40 minutes:
     rebuilt, faults
 
 The record check compares every main figure with ``signoff.csv``, which
-``lane6_signoff_1`` and ``top6_signoff_1`` wrote, so the rebuild repeated
-them within sign-off's 2%. Every own check passed with the figures of
+``lane6_signoff_1`` and ``top6_signoff_1`` wrote. The rebuild's setup and
+hold slack, cell area and synthesized cells are the same to the digit
+(lane +34.4 ps, +9.6 ps, 3,976.5 um2, 20,632; top +56.5 ps, +9.3 ps,
+3,918.8 um2, 17,145). Every own check passed with the figures of
 ``width6_signoff_1.rst`` (SLVT 12.8% and 6.1%, utilization 52.0%,
 channels 12.00 um, hold buffers 3.31% and 3.56%, band drop 1.00%, flat
 timing, clock slew, scan shift through 4 and 20 chains, four-state
