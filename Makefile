@@ -634,3 +634,160 @@ signoff-lane: lane-gds lane-views lane-clock-slew
 
 signoff-top: top-gds top-clock-slew signoff-lane
 	signoff run signoff/axinite_top.toml --out build/signoff/axinite_top
+
+# ===========================================================================
+# Hold and transition ECO
+# ===========================================================================
+
+# The ECO revision starts from each level's final database and extracted
+# wires as the base flow leaves them, so the base is built first and its
+# sources stay as they are. The scripts in eco/ repair hold against 10 ps
+# of uncertainty and data-net transition against 120 ps on those
+# databases, with the clock trees, memories and pins frozen, and route the
+# change. The flow's own finishing steps then write the DEF, netlist,
+# extracted parasitics and GDS of the revision under build/lane_eco and
+# build/top_eco. ECO_RTL_ROOT names the folder of the RTL that the base
+# was built from, for the equivalence proofs.
+ECO_RTL_ROOT ?= .
+ECO_THREADS = 4
+
+# Repair aims. Transition keeps 10% of each limit in hand, since the
+# routed wires of a repaired net come out slower than its estimate. Hold
+# is aimed past the uncertainty by a margin: 10 ps in the lane, as in the
+# base flow, since hold inside a lane reads 4 to 6 ps worse in flat timing
+# with the top; 8 ps at the top, whose input ports read about 4 ps worse
+# in flat timing, and where each further ps costs about 300 buffers of
+# the 3% that the ECO may add. A round that leaves a miss on the
+# extracted wires is followed by another.
+ECO_SLEW_MARGIN = 10
+ECO_HOLD_MARGIN_lane = 10
+ECO_HOLD_MARGIN_top = 8
+ECO_ROUNDS = 3
+eco_aims = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_ROUNDS=$(ECO_ROUNDS)
+ECO_SCRIPTS = eco/eco_steps.tcl
+
+# ---------------------------------------------------------------------------
+# Lane ECO
+# ---------------------------------------------------------------------------
+
+LANE_ECO = build/lane_eco
+LANE_ECO_SDC = flow/constraints/lane_eco.sdc
+LANE_ECO_FLOW_HOME = $(LANE_ECO)/flow
+LANE_ECO_RESULTS = $(LANE_ECO_FLOW_HOME)/results/asap7/axinite_lane/eco
+
+# Run one or more steps of the open flow on the lane's ECO revision
+LANE_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(LANE_SETTINGS)/config.mk \
+  WORK_HOME=$(CURDIR)/$(LANE_ECO_FLOW_HOME) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(LANE)/synth.v \
+  $(PLACE_ROUTE_SETTINGS)
+
+.PHONY: lane-eco lane-eco-views
+LANE_ECO_FINAL = $(LANE_ECO)/final.odb $(LANE_ECO)/final.def $(LANE_ECO)/final.v $(LANE_ECO)/final.sdc \
+  $(LANE_ECO)/final.spef $(LANE_ECO)/final.gds
+LANE_ECO_INPUTS = $(LANE)/final.odb $(LANE)/final.spef $(LANE_SDC) $(LANE_ECO_SDC) $(LANE_COMMON_SETTINGS) \
+  eco/lane_eco.tcl $(ECO_SCRIPTS) $(LANE_SETTINGS)/gds_pins.py
+
+lane-eco: $(LANE_ECO_FINAL)
+
+$(eval $(call input_sum,$(LANE_ECO)/sums/eco.sum,$(LANE_ECO_INPUTS),$(call eco_aims,lane)))
+
+# Repair and route on the base, then fill, the final report's extraction
+# and the GDS as the base's final stage has them
+$(LANE_ECO_FINAL) &: $(LANE_ECO)/sums/eco.sum | $(LANE)/final.odb
+	@echo "Running the lane's ECO"
+	rm -rf $(LANE_ECO_FLOW_HOME)
+	mkdir -p $(LANE_ECO_RESULTS)
+	$(LANE_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/lane_eco.tcl RUN_LOG_NAME_STEM=eco $(call eco_aims,lane) \
+	  ECO_BASE_DATABASE=$(CURDIR)/$(LANE)/final.odb ECO_BASE_SPEF=$(CURDIR)/$(LANE)/final.spef \
+	  ECO_SDC=$(CURDIR)/$(LANE_ECO_SDC) ECO_DATABASE=$(CURDIR)/$(LANE_ECO_RESULTS)/5_route.odb run > $(LANE_ECO)/eco.log 2>&1
+	$(LANE_ECO_FLOW) do-finish do-gds > $(LANE_ECO)/final.log 2>&1
+	for kind in odb def v sdc spef; do cp $(LANE_ECO_RESULTS)/6_final.$$kind $(LANE_ECO)/final.$$kind; done
+	python3 $(LANE_SETTINGS)/gds_pins.py --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --input $(LANE_ECO_RESULTS)/6_final.gds --output $(LANE_ECO)/final.gds > $(LANE_ECO)/final_pins.log 2>&1
+	$(call check_lane_band,$(LANE_ECO)/final.def) > $(LANE_ECO)/final_band.log 2>&1 || { cat $(LANE_ECO)/final_band.log >&2; rm $(LANE_ECO)/final.gds; exit 1; }
+	grep -E '^(==|ECO round|slow:|fast:|Against|Froze|Legalized)' $(LANE_ECO)/eco.log
+
+# Views of the lane's ECO revision for the top: the abstract, and a timing
+# view of each corner, each written in a session with that corner alone,
+# from the ECO constraints on a copy of the lane's without set_driving_cell
+LANE_ECO_VIEWS = $(LANE_ECO)/views
+LANE_ECO_LEF = $(LANE_ECO_VIEWS)/axinite_lane.lef
+LANE_ECO_LIBERTY_VIEWS = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_ECO_VIEWS)/axinite_lane_$(corner).lib)
+LANE_ECO_VIEW_INPUTS = $(LANE_ECO)/final.odb $(LANE_ECO)/final.spef $(LANE_SDC) $(LANE_ECO_SDC) $(LANE_COMMON_SETTINGS) \
+  $(LANE_SETTINGS)/view_timing.tcl $(LANE_SETTINGS)/view_abstract.tcl
+
+lane-eco-views: $(LANE_ECO_LEF) $(LANE_ECO_LIBERTY_VIEWS)
+
+$(eval $(call input_sum,$(LANE_ECO_VIEWS)/sums/lane_views.sum,$(LANE_ECO_VIEW_INPUTS)))
+
+$(LANE_ECO_LEF) $(LANE_ECO_LIBERTY_VIEWS) &: $(LANE_ECO_VIEWS)/sums/lane_views.sum | $(LANE_ECO)/final.odb
+	@echo "Writing the views of the lane's ECO revision"
+	grep -v '^ *set_driving_cell' $(LANE_SDC) > $(LANE_ECO_VIEWS)/lane.sdc
+	cp $(LANE_ECO_SDC) $(LANE_ECO_VIEWS)/lane_eco.sdc
+	for corner in $(LANE_VIEW_CORNERS); do \
+	  $(LANE_ECO_FLOW) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/$(LANE_SETTINGS)/view_timing.tcl RUN_LOG_NAME_STEM=view_$$corner \
+	    LANE_DATABASE=$(CURDIR)/$(LANE_ECO)/final.odb LANE_SPEF=$(CURDIR)/$(LANE_ECO)/final.spef \
+	    VIEW_SDC=$(CURDIR)/$(LANE_ECO_VIEWS)/lane_eco.sdc VIEW_LIBERTY=$(CURDIR)/$(LANE_ECO_VIEWS)/axinite_lane_$$corner.lib.new \
+	    run > $(LANE_ECO_VIEWS)/view_$$corner.log 2>&1 || exit 1; \
+	done
+	$(LANE_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/$(LANE_SETTINGS)/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract \
+	  LANE_DATABASE=$(CURDIR)/$(LANE_ECO)/final.odb VIEW_LEF=$(CURDIR)/$(LANE_ECO_LEF).new run > $(LANE_ECO_VIEWS)/view_abstract.log 2>&1
+	for corner in $(LANE_VIEW_CORNERS); do mv $(LANE_ECO_VIEWS)/axinite_lane_$$corner.lib.new $(LANE_ECO_VIEWS)/axinite_lane_$$corner.lib; done
+	mv $(LANE_ECO_LEF).new $(LANE_ECO_LEF)
+
+# ---------------------------------------------------------------------------
+# Top ECO
+# ---------------------------------------------------------------------------
+
+TOP_ECO = build/top_eco
+TOP_ECO_SDC = flow/constraints/top_eco.sdc
+TOP_ECO_FLOW_HOME = $(TOP_ECO)/flow
+TOP_ECO_RESULTS = $(TOP_ECO_FLOW_HOME)/results/asap7/axinite_top/eco
+
+# Run one or more steps of the open flow on the top's ECO revision, with
+# the views of the lane's ECO revision in place of the base lane's
+TOP_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_SETTINGS)/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_ECO_FLOW_HOME) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth.v \
+  TOP_LANE_LEF=$(CURDIR)/$(LANE_ECO_LEF) \
+  TOP_LANE_LIBERTY_SLOW=$(CURDIR)/$(LANE_ECO_VIEWS)/axinite_lane_slow.lib \
+  TOP_LANE_LIBERTY_FAST=$(CURDIR)/$(LANE_ECO_VIEWS)/axinite_lane_fast.lib \
+  TOP_LANE_LIBERTY_TYPICAL=$(CURDIR)/$(LANE_ECO_VIEWS)/axinite_lane_typical.lib \
+  TOP_FLOW_SDC=$(CURDIR)/$(TOP_ECO_SDC) \
+  $(PLACE_ROUTE_SETTINGS)
+
+.PHONY: top-eco
+TOP_ECO_FINAL = $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.sdc \
+  $(TOP_ECO)/final.spef $(TOP_ECO)/final.gds
+TOP_ECO_INPUTS = $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(TOP_ECO_SDC) $(TOP_COMMON_SETTINGS) \
+  $(LANE_ECO_LEF) $(LANE_ECO_LIBERTY_VIEWS) $(LANE_ECO)/final.gds $(TOP_SETTINGS)/route.mk \
+  $(TOP_SETTINGS)/route_prepare.tcl $(TOP_SETTINGS)/tree_constraints.tcl $(TOP_SETTINGS)/final_prepare.tcl \
+  tools/route_layers_top.tcl eco/top_eco.tcl $(ECO_SCRIPTS) $(TOP_SETTINGS)/gds_merge.py $(LANE_SETTINGS)/gds_pins.py
+
+top-eco: $(TOP_ECO_FINAL) $(TOP_ECO)/final_crossing.log
+
+$(eval $(call input_sum,$(TOP_ECO)/sums/eco.sum,$(TOP_ECO_INPUTS),$(call eco_aims,top)))
+
+# Repair and route on the base, then fill, the final report's extraction,
+# and the GDS with the lane's ECO layout read into its lane cells
+$(TOP_ECO_FINAL) &: $(TOP_ECO)/sums/eco.sum | $(TOP)/final.odb $(LANE_ECO_LEF)
+	@echo "Running the top's ECO"
+	rm -rf $(TOP_ECO_FLOW_HOME)
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_eco.tcl RUN_LOG_NAME_STEM=eco $(call eco_aims,top) \
+	  ECO_BASE_DATABASE=$(CURDIR)/$(TOP)/final.odb ECO_BASE_SPEF=$(CURDIR)/$(TOP)/final.spef \
+	  ECO_DATABASE=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run > $(TOP_ECO)/eco.log 2>&1
+	$(TOP_ECO_FLOW) do-finish do-gds > $(TOP_ECO)/final.log 2>&1
+	for kind in odb def v sdc spef; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_ECO)/final.$$kind; done
+	python3 $(TOP_SETTINGS)/gds_merge.py --input $(TOP_ECO_RESULTS)/6_final.gds --block $(CURDIR)/$(LANE_ECO)/final.gds \
+	  --cell axinite_lane --output $(TOP_ECO_RESULTS)/6_final_merged.gds > $(TOP_ECO)/final_merge.log 2>&1
+	python3 $(LANE_SETTINGS)/gds_pins.py --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --input $(TOP_ECO_RESULTS)/6_final_merged.gds --output $(TOP_ECO)/final.gds > $(TOP_ECO)/final_pins.log 2>&1
+	grep -E '^(==|ECO round|slow:|fast:|Against|Froze|Legalized)' $(TOP_ECO)/eco.log
+
+$(TOP_ECO)/final_crossing.log: $(TOP_ECO)/final.def $(TOP_SETTINGS)/check_crossing.py
+	python3 $(TOP_SETTINGS)/check_crossing.py --def $< --lane-lef $(LANE_ECO_LEF) --layer M6 > $@.new 2>&1 || { cat $@.new >&2; exit 1; }
+	mv $@.new $@
+
