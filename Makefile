@@ -791,3 +791,121 @@ $(TOP_ECO)/final_crossing.log: $(TOP_ECO)/final.def $(TOP_SETTINGS)/check_crossi
 	python3 $(TOP_SETTINGS)/check_crossing.py --def $< --lane-lef $(LANE_ECO_LEF) --layer M6 > $@.new 2>&1 || { cat $@.new >&2; exit 1; }
 	mv $@.new $@
 
+# ---------------------------------------------------------------------------
+# ECO checks
+# ---------------------------------------------------------------------------
+
+# Targets of the ECO that the sign-off command does not measure, on the
+# ECO revision of each level: instances added or moved against the base,
+# hold buffers of base and ECO together, SLVT share, data-net slew at every
+# mode and corner, clock slew, flat timing, and equivalence to the RTL.
+# Each check runs every level and fails if any level fails. The checks
+# that the base has too are its own targets, run on the ECO's files.
+ECO_CHECKS = build/eco_checks
+ECO_CHANGE_LIMIT = 3
+ECO_HOLD_LIMIT = 8
+ECO_SLEW_LIMIT = 120
+ECO_CLOCK_SLEW_LIMIT = 80
+ECO_CORNERS = slow fast typical
+ECO_MODES = func shift
+ECO_LEVELS = lane top
+
+# The own checks' settings for the ECO revision
+ECO_CHECK_FILES = CHECKS=$(ECO_CHECKS) \
+  CHECK_LANE_DATABASE=$(LANE_ECO)/final.odb CHECK_LANE_NETLIST=$(LANE_ECO)/final.v CHECK_LANE_SPEF=$(LANE_ECO)/final.spef \
+  CHECK_TOP_DATABASE=$(TOP_ECO)/final.odb CHECK_TOP_NETLIST=$(TOP_ECO)/final.v CHECK_TOP_SPEF=$(TOP_ECO)/final.spef \
+  CHECK_LANE_VIEW_DIRECTORY=$(LANE_ECO_VIEWS) \
+  CHECK_LANE_SDC_func=$(LANE_ECO_SDC:.sdc=_func.sdc) CHECK_LANE_SDC_shift=$(LANE_ECO_SDC:.sdc=_shift.sdc) \
+  CHECK_TOP_SDC_func=$(TOP_ECO_SDC:.sdc=_func.sdc) CHECK_TOP_SDC_shift=$(TOP_ECO_SDC:.sdc=_shift.sdc)
+
+.PHONY: eco-checks eco-check-changes eco-check-hold-buffers eco-check-slvt eco-check-data-slew eco-check-clock-slew \
+  eco-check-flat-timing eco-equivalence
+eco-checks:
+	$(call check_levels,eco-check,changes hold-buffers slvt data-slew clock-slew flat-timing)
+	$(MAKE) --no-print-directory eco-equivalence
+
+# Instances added or moved against the base, at most 3% of each level's
+eco-check-changes:
+	$(call check_levels,eco-check-changes,$(ECO_LEVELS))
+
+define eco_changes_level
+.PHONY: eco-check-changes-$(1)
+eco-check-changes-$(1):
+	@mkdir -p $(ECO_CHECKS)/changes
+	@python3 -B flow/checks/check_eco_changes.py --level $(1) --base $(2)/final.def --eco $(3)/final.def \
+	  --limit $(ECO_CHANGE_LIMIT) > $(ECO_CHECKS)/changes/$(1).log 2>&1; status=$$$$?; cat $(ECO_CHECKS)/changes/$(1).log; exit $$$$status
+endef
+$(eval $(call eco_changes_level,lane,$(LANE),$(LANE_ECO)))
+$(eval $(call eco_changes_level,top,$(TOP),$(TOP_ECO)))
+
+# Hold buffers of the base and the ECO together, which hold repair names
+# alike, under 8% of each level's cell area
+eco-check-hold-buffers:
+	$(MAKE) --no-print-directory check-hold-buffers $(ECO_CHECK_FILES) CHECK_HOLD_LIMIT=$(ECO_HOLD_LIMIT)
+
+# SLVT share of the cells of each level
+eco-check-slvt:
+	$(MAKE) --no-print-directory check-slvt $(ECO_CHECK_FILES)
+
+# Slew of every data net at every corner in both modes, against 120 ps
+eco-check-data-slew:
+	$(call check_levels,eco-check-data-slew,$(ECO_LEVELS))
+
+define eco_data_slew_level
+.PHONY: eco-check-data-slew-$(1)
+eco-check-data-slew-$(1):
+	@mkdir -p $(ECO_CHECKS)/data_slew
+	@failed=0; \
+	$$(foreach mode,$$(ECO_MODES),$$(foreach corner,$$(ECO_CORNERS),\
+	  CHECK_LEVEL=$(1) CHECK_MODE=$$(mode) CHECK_CORNER=$$(corner) CHECK_DATABASE=$(3)/final.odb CHECK_SPEF=$(3)/final.spef \
+	    CHECK_SDC=$$($(2)_ECO_SDC:.sdc=_$$(mode).sdc) CHECK_RC=$$(CHECK_RC) CHECK_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) \
+	    CHECK_LIBERTY="$$(call check_liberty,$$(corner),$(2)) $(4)" \
+	    $$(CHECK_SESSION) flow/checks/check_data_slew.tcl > $$(ECO_CHECKS)/data_slew/$(1)_$$(mode)_$$(corner).log 2>&1 || failed=1; \
+	  grep -v -E '^(read |generated-by|\[INFO|\[WARNING|wrote |  [^ ]+$$$$)' $$(ECO_CHECKS)/data_slew/$(1)_$$(mode)_$$(corner).log;)) \
+	exit $$$$failed
+endef
+$(eval $(call eco_data_slew_level,lane,LANE,$(LANE_ECO),))
+$(eval $(call eco_data_slew_level,top,TOP,$(TOP_ECO),$$(LANE_ECO_VIEWS)/axinite_lane_$$(corner).lib))
+
+# Clock slew at every pin of the trees, in each mode at each corner,
+# against the 80 ps that the ECO's constraints keep on clock paths
+eco-check-clock-slew:
+	$(call check_levels,eco-check-clock-slew,$(ECO_LEVELS))
+
+define eco_clock_slew_level
+.PHONY: eco-check-clock-slew-$(1)
+eco-check-clock-slew-$(1):
+	@mkdir -p $(ECO_CHECKS)/clock_slew
+	@failed=0; \
+	for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	  log=$(ECO_CHECKS)/clock_slew/$(1)_$$$${mode}_$$$$corner.log; \
+	  $$($(2)_ECO_FLOW) CORNERS=$$$$corner RUN_SCRIPT=$(CURDIR)/flow/check_clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$$$${mode}_$$$$corner \
+	    CLOCK_SLEW_DATABASE=$(CURDIR)/$(3)/final.odb CLOCK_SLEW_SPEF=$(CURDIR)/$(3)/final.spef \
+	    CLOCK_SLEW_SDC=$(CURDIR)/$$($(2)_ECO_SDC:.sdc=)_$$$$mode.sdc CLOCK_SLEW_MODE=$$$$mode \
+	    CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) run > $$$$log 2>&1 || failed=1; \
+	  grep -h -E '^(Checking|Clock slew|[0-9]+ clock tree pins)' $$$$log; \
+	  grep -h '^Fault' $$$$log | head -20; \
+	done; done; \
+	exit $$$$failed
+endef
+$(eval $(call eco_clock_slew_level,lane,LANE,$(LANE_ECO)))
+$(eval $(call eco_clock_slew_level,top,TOP,$(TOP_ECO)))
+
+# Flat timing of the top with every lane's ECO netlist and parasitics,
+# and of the lane alone, in both modes at the slow and fast corners
+eco-check-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing $(ECO_CHECK_FILES) CHECK_FLAT_LEVELS="lane top"
+
+# Equivalence of each level's ECO netlist to the RTL that the base was
+# built from. The top is proved with its lanes and memories as blocks, by
+# their views, as each lane is proved at its own level.
+eco-equivalence: eco-equivalence-lane eco-equivalence-top
+
+.PHONY: eco-equivalence-lane eco-equivalence-top
+eco-equivalence-lane: $(LANE_ECO)/final.odb
+	$(call equivalence_proof,axinite_lane,core_clk,$(LANE_ECO)/final.odb,$(realpath build)/lane_eco/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(LANE_RTL)))
+
+eco-equivalence-top: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_ECO_VIEWS)/axinite_lane_slow.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
+eco-equivalence-top: $(TOP_ECO)/final.odb
+	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP_ECO)/final.odb,$(realpath build)/top_eco/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
