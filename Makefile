@@ -909,3 +909,21 @@ eco-equivalence-top: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_ECO_VIEWS)/axini
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
 eco-equivalence-top: $(TOP_ECO)/final.odb
 	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP_ECO)/final.odb,$(realpath build)/top_eco/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+
+# ---------------------------------------------------------------------------
+# ECO sign-off
+# ---------------------------------------------------------------------------
+
+# The ECO revision of each level, signed off with its own configuration,
+# lane first since the top's levels check reads the lane's verdict, and
+# then the ECO checks. The whole sign-off takes the ECO revision too.
+.PHONY: signoff-eco signoff-lane-eco signoff-top-eco
+signoff-eco: signoff-lane-eco signoff-top-eco eco-checks
+
+signoff-lane-eco: lane-eco lane-eco-views eco-check-clock-slew-lane
+	signoff run signoff/axinite_lane_eco.toml -j $(ECO_THREADS) --out build/signoff/axinite_lane_eco
+
+signoff-top-eco: top-eco eco-check-clock-slew-top signoff-lane-eco
+	signoff run signoff/axinite_top_eco.toml -j $(ECO_THREADS) --out build/signoff/axinite_top_eco
+
+signoff: signoff-eco
