@@ -1,0 +1,199 @@
+Hold and transition ECO
+=======================
+
+The production stepping of Axinite-ME raises the hold uncertainty from 5 ps
+to 10 ps and cuts the maximum transition of data nets from 160 ps to 120 ps,
+while clock nets keep their 80 ps. It is taken as an ECO on the routed lane
+and top databases, so the base revision and the ECO revision are both
+delivered. The clock trees, the SRAMs and the pins stay frozen. The ECO may
+add or move at most 3% of each level's instances, must keep setup at zero WNS
+or better in every mode and corner, SLVT at most 32% of the cells and hold
+buffers, base and ECO together, under 8% of each level's cell area, and its
+netlists must be proved equivalent to the frozen RTL. The specification gives
+these targets in its section "ECO".
+
+The frozen design's RTL and flow scripts are not changed. ``make`` rebuilds
+the base database, and the ECO is a script that runs on it as a make stage of
+its own. The ECO needs no RTL or testbench change, so ``eco/`` holds no patch.
+
+Constraints
+-----------
+
+Each level has an ECO constraint file that sources its base constraints and
+adds the new margins, and a file for each sign-off mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``flow/constraints/lane_eco.sdc``
+     - the lane's base constraints, 10 ps of hold uncertainty, 120 ps on data
+       nets and 80 ps on clock paths; the ECO script reads it with the test
+       controls free
+   * - ``flow/constraints/lane_eco_func.sdc``, ``lane_eco_shift.sdc``
+     - the functional and scan shift modes of the lane, as the base mode
+       files set them
+   * - ``flow/constraints/top_eco.sdc``
+     - the same for the top, on every clock
+   * - ``flow/constraints/top_eco_func.sdc``, ``top_eco_shift.sdc``
+     - the functional and scan shift modes of the top
+
+What the scripts do
+-------------------
+
+``eco/lane_eco.tcl`` and ``eco/top_eco.tcl`` run in the router as steps of
+the open flow, with the slow and fast corners loaded, and share the
+procedures of ``eco/eco_steps.tcl``. Each one takes these steps:
+
+#. It reads the level's final database and the base's extracted parasitics
+   for each corner, then the ECO constraints. The constraints come after the
+   parasitics, because their port budgets count from the registers' mean
+   clock arrival on the extracted wires. The top reads its lanes through the
+   timing views of the lane's ECO revision, and the constraints again through
+   the base flow's ``tree_constraints.tcl``, which keeps the test controls out
+   of the repairs.
+#. It marks every clock net, every cell on a clock net (tree buffers, clock
+   gates, registers and memories) and every block as ``dont_touch``, so that
+   no tree cell or register is sized or moved and no clock wire is routed
+   again. The pins are never moved.
+#. It removes the filler cells and notes the master, place and orientation
+   of every other instance.
+#. It repairs in rounds. A round repairs transition at both corners with 10%
+   of each limit in hand, then hold with a margin over the uncertainty, only
+   at the endpoints that miss it, and setup in the functional mode where it
+   fails. Hold repair names its buffers ``hold*``, as the base flow's does.
+#. It legalizes only the cells that the round added or resized. Every other
+   placed cell is set ``LOCKED`` for ``detailed_placement`` and ``PLACED``
+   again afterwards.
+#. It removes the wires of every net on a pin of those cells, updates the
+   global routes incrementally and runs ``detailed_route`` on the level's
+   routing layers. The top keeps the base's global routing settings for the
+   spine and the fill buses.
+#. It extracts the routed round, reads the new parasitics at each corner and
+   prints the worst setup, hold and slew. If setup or hold misses at any
+   corner, or a data net is over its slew limit, another round follows, up
+   to three.
+#. It places filler cells, connects the supplies, clears the ``dont_touch``
+   marks that the ECO set, and writes the database and constraints of the
+   revision.
+
+The make stage then runs the flow's own finishing steps on that database, as
+the base's final stage does: density fill, the final report with its
+extraction, and the GDS. This writes the DEF, netlist, SPEF and GDS of the
+revision under ``build/lane_eco`` and ``build/top_eco``. The lane's GDS gets
+its pins on drawn metal, the lane's reserved band is checked for M6, the
+top's GDS gets the lane's ECO layout in its lane cells, and the top's fill
+buses are checked over the bands.
+
+The lane's ECO views feed the top's ECO. ``lane-eco-views`` writes the
+abstract and a timing view for each corner, each view in a session of its
+own with that corner alone, from the ECO constraints without
+``set_driving_cell``. The top's ECO, its checks and its sign-off read these
+views in place of the base lane's.
+
+Settings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Value
+     - Reason
+   * - ``ECO_SLEW_MARGIN``
+     - 10 (%)
+     - A repaired net comes out slower once routed than its estimate.
+   * - ``ECO_HOLD_MARGIN_lane``
+     - 10 ps
+     - As in the base flow. Hold inside a lane reads 4 to 6 ps worse in flat
+       timing with the top.
+   * - ``ECO_HOLD_MARGIN_top``
+     - 8 ps
+     - The top's input ports read about 4 ps worse in flat timing and in
+       sign-off, whose reference register is its own. On the width-4 base
+       every further ps took about 300 more buffers, of the 3% of instances
+       that the ECO may add.
+   * - ``ECO_ROUNDS``
+     - 3
+     - Most rounds of repair and routing.
+   * - ``ECO_RTL_ROOT``
+     - ``.``
+     - Folder of the RTL that the base was built from, for the equivalence
+       proofs.
+
+Running the ECO
+---------------
+
+You run the stages of both levels in order, each after the base stages that
+it needs:
+
+.. code-block:: sh
+
+   make lane-eco lane-eco-views top-eco
+
+A stage is redone only when the content of its inputs changes: the base's
+final database and parasitics, the constraints, the ECO scripts or the
+settings above. The log of each stage is ``eco.log`` in its build folder, and
+its first lines give the base's figures with the ECO constraints, followed by
+each round's figures and the count of cells added, resized and moved against
+the base.
+
+Checks
+------
+
+``make eco-checks`` runs the checks that the sign-off command does not make.
+Each runs every level and fails if any level fails or cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+   * - ``eco-check-changes``
+     - instances added or moved against the base's DEF, fill aside, at most
+       3% of the base's instances (``flow/checks/check_eco_changes.py``)
+   * - ``eco-check-hold-buffers``
+     - hold buffers of the base and the ECO together, under 8% of the cell
+       area, with the base's check
+   * - ``eco-check-slvt``
+     - SLVT at most 32% of the cells, with the base's check
+   * - ``eco-check-data-slew``
+     - slew at every pin of every data net, at most 120 ps, in both modes at
+       the slow, fast and typical corners (``flow/checks/check_data_slew.tcl``)
+   * - ``eco-check-clock-slew``
+     - slew at every pin of the clock trees, at most 80 ps, in both modes at
+       every corner, with the base's check
+   * - ``eco-check-flat-timing``
+     - setup and hold of the lane alone and of the top with every lane's ECO
+       netlist and parasitics, in both modes at the slow and fast corners
+   * - ``eco-equivalence``
+     - equivalence of each level's ECO netlist to the RTL under
+       ``ECO_RTL_ROOT``, the top with its lanes and memories as blocks
+
+Sign-off
+--------
+
+``signoff/axinite_lane_eco.toml`` and ``signoff/axinite_top_eco.toml`` include
+the same locked limits as the base configurations. They sign off the ECO
+revision's DEF and GDS in the ECO modes, and their ``[frozen]`` tables
+compare it with the base's final DEF: the ports, the clock trees with their
+registers and the memories and lanes that they clock, the pins, their order
+and the outline must be unchanged, and the logic may differ only by buffers
+and sizes. The top's configuration reads the lane's ECO views and layout,
+and the lane's ECO verdict.
+
+``make signoff-eco`` runs the sign-off command on the lane's ECO revision,
+then on the top's, and then the ECO checks. ``make signoff`` runs it after
+the base.
+
+Moving to a new base
+--------------------
+
+The scripts find everything by query and name no cell, net or count of the
+base, so they run unchanged on a new base of the same levels. They depend on
+the base build's file names: ``build/lane/final.odb``, ``final.spef``,
+``final.def`` and ``synth.v``, and the same under ``build/top``. If the new
+base asks for more hold buffers than the 3% allows, lower the hold margin of
+that level first, since each ps of margin costs far more buffers than a ps of
+slack at sign-off.
