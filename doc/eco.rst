@@ -73,7 +73,7 @@ procedures of ``eco/eco_steps.tcl``. Each one takes these steps:
 #. It extracts the routed round, reads the new parasitics at each corner and
    prints the worst setup, hold and slew. If setup or hold misses at any
    corner, or a data net is over its slew limit, another round follows, up
-   to three.
+   to five.
 #. It places filler cells, connects the supplies, clears the ``dont_touch``
    marks that the ECO set, and writes the database and constraints of the
    revision.
@@ -115,8 +115,9 @@ Settings
        every further ps took about 300 more buffers, of the 3% of instances
        that the ECO may add.
    * - ``ECO_ROUNDS``
-     - 3
-     - Most rounds of repair and routing.
+     - 5
+     - Most rounds of repair and routing. The stage fails if the last round
+       still misses, and keeps that database as ``5_route_missed.odb``.
    * - ``ECO_RTL_ROOT``
      - ``.``
      - Folder of the RTL that the base was built from, for the equivalence

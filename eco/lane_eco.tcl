@@ -56,6 +56,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 }
 
+# Stop where the last round still misses, with the database kept for a
+# look
+if {![eco_timing_met]} {
+  write_db [file rootname $::env(ECO_DATABASE)]_missed.odb
+  utl::error FLW 380 "The ECO still misses after $::env(ECO_ROUNDS) rounds."
+}
+
 # Fill and supply connections
 filler_placement $::env(FILL_CELLS)
 global_connect
