@@ -74,3 +74,10 @@ from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer in scan shift"
 
+
+# The ECO adds or moves at most 3% of the level's instances, counted
+# against the base's placed cells
+[[goal]]
+figure = "eco_changed_percent"
+value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 3

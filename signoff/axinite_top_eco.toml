@@ -148,3 +148,10 @@ reason = "each synchronized reset enters the other clock domain as a level throu
 scheme = "qualified"
 from = ["u_reference_fifo.g_entry[*].entry_data"]
 reason = "FIFO storage words, read only at entries that the synchronized write pointer shows as written"
+
+# The ECO adds or moves at most 3% of the level's instances, counted
+# against the base's placed cells
+[[goal]]
+figure = "eco_changed_percent"
+value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 3
