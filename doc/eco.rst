@@ -172,6 +172,12 @@ Each runs every level and fails if any level fails or cannot run.
      - equivalence of each level's ECO netlist to the RTL under
        ``ECO_RTL_ROOT``, the top with its lanes and memories as blocks
 
+The top's proof has not been decided. On the width-4 revision it ended
+without an answer (exit 2) at its budget, also with both resets named and
+with registers paired by name, so it fails, as an undecided proof must. The
+sign-off command's ``equiv`` and ``rtl`` checks compare the top's ECO
+netlist with its synthesized netlist and its RTL, and passed there.
+
 Sign-off
 --------
 
