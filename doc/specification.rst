@@ -38,12 +38,35 @@ Levels and names
 The four lanes are one hardened partition, placed four times. The top holds
 the front end, the spine and the four lane instances.
 
-The plan estimated 26,000 cells a lane and 14,000 of the top's own. The RTL
-synthesizes to about 13,000 cells a lane (13,059 in the project's synthesis
-of the routed lane) and about 17,000 at the top (17,003 after the engine's
-setup pipeline and the FIFO handshake's reset), so the planned size is
-corrected to about 13,000 a lane, 17,000 at the top and 69,000 in all, plus
-taps, clock tree and repair buffers. Neither level was padded or cut.
+The plan estimated 26,000 cells a lane and 14,000 of the top's own. At
+``HFILT_WIDTH`` = 4 the lane synthesized to about 13,000 cells, so the width
+was raised to 6, the accepted value nearest the estimate. The first
+synthesis at width 6, with each unit kept whole, gives 20,639 cells a lane
+(the flat synthesis 20,636), so the planned size is corrected to about
+20,600 cells a lane and about 100,000 in all with the top, plus taps, clock
+tree and repair buffers. Neither level was padded or cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane unit (module)
+     - Cells
+   * - vertical filter and row store (``vertical_filter``)
+     - 7,686
+   * - horizontal filter (``horizontal_filter``)
+     - 5,165
+   * - SATD (``satd_unit``)
+     - 3,691
+   * - aligner and row buffer (``sample_aligner``)
+     - 2,917
+   * - lane control (``lane_control``)
+     - 429
+   * - window store (``window_store``)
+     - 274
+   * - cost accumulator (``cost_accumulator``)
+     - 225
+   * - clock gates, reset synchronizer, wrappers and glue
+     - 252
 
 Data flow
 ---------
@@ -334,18 +357,18 @@ subblock's parity, which alternates with every subblock that the lane takes.
        written into the row buffer as patch rows 4i + r - m (those from 0 to
        8), in the same cycle as the read
    * - 7 to 12
-     - Horizontal sum register, group g and half h at edge 7 + 2g + h,
-       6 outputs a cycle, phase fx
+     - Horizontal input register, group g and half h at edge 7 + 2g + h:
+       rows 3g to 3g + 2, samples 2h to 2h + 6
    * - 8 to 13
+     - Horizontal sum register, 6 outputs a cycle, phase fx
+   * - 9 to 14
      - Horizontal row store, bank s: the sum added and shifted, 3 rows of 2
        columns a cycle
-   * - 13 to 16
-     - Vertical sum register, output row y at edge 13 + y from rows y to
-       y + 5 of bank s, phase fy
    * - 14 to 17
-     - Prediction register: rounding and clipping
+     - Vertical sum register, output row y at edge 14 + y from rows y to
+       y + 5 of bank s, phase fy
    * - 15 to 18
-     - Difference and row transform, one row a cycle
+     - Rounding and clipping, difference and row transform, one row a cycle
    * - 16 to 19
      - Column transform, accumulated over the 4 rows
    * - 20
@@ -366,8 +389,8 @@ its tile row 1 (edge 12 at the earliest) writes rows from 1 to 7, which the
 filter last read at edge 12 at the latest. A register samples the buffer before a write at
 the same edge. The horizontal row store is double-buffered by subblock
 parity, 2 x 9 rows of 4 values, because the vertical filter still reads
-rows 2 to 8 at edges 15 and 16 while the next subblock writes its rows 0
-to 2 at its edges 8 and 9.
+rows 2 to 8 at edges 16 and 17 while the next subblock writes its rows 0
+to 2 at its edges 9 and 10.
 
 The original block of a subblock is kept in three registers: the input
 register (edge 0), a held copy (edge 6) and the transform register (edge 12),
@@ -380,6 +403,10 @@ stage and adds them in the next. The negative taps multiply the complemented
 sample, so every product is positive, and a constant correction restores the
 sum. The vertical filter's correction relies on the taps of every phase
 adding to 64, which the phase table of the interface keeps.
+
+The horizontal input register keeps the group and half selects out of the
+filter's sum path, and the vertical filter's rounding shares a cycle with
+the row transform, so the lane's latency stays at 24 edges.
 
 The window read and the aligner share one cycle: 240 ps of memory
 clock-to-output (218 ps plus the 10% derate for a typical-only model), about
@@ -532,21 +559,60 @@ pointer jumps while the other side reads it:
    synchronizer to zero and returns an acknowledge.
 3. Once the acknowledge arrives and neither reset is asserted, the read side
    drops the request and waits until the acknowledge falls, then reads again.
-   A reset that arrives while the read side waits for the acknowledge to fall
-   is held until it has fallen, and the request is then raised again, so
-   that an old acknowledge is never taken for a new clear.
+   A ``ref_rst_n`` that arrives while the read side waits for the
+   acknowledge to fall is held until it has fallen, and the request is then
+   raised again, so that an old acknowledge is never taken for a new clear.
+   ``core_rst_n`` raises the request at once, as described below.
 
 The write pointer is reset only by this handshake and not by ``ref_rst_n``
 directly, so it never changes while the read side is live.
 
-The handshake's own registers come out of ``core_rst_n`` in the request
-state. The write side's copy of the core reset returns to ``core_clk``
-through a ``sync_cell``, and only once it arrives does the core reset force
-the request, because by then any acknowledge that was high when the reset
-arrived has fallen. In four-state simulation from power-up, ``core_rst_n``
-asserted alone must therefore last at least 6 ns before the handshake is
-known; in hardware the 4-cycle minimum suffices, since the handshake
-converges from any state while either reset is asserted.
+``core_rst_n`` forces the handshake's registers into the request state at
+its first ``core_clk`` edge, whatever state they held, and keeps them there
+while it lasts. The request can therefore rise while the acknowledge of the
+previous clear is still high in its ``sync_cell``. The minimum length keeps
+the read side from taking that acknowledge. The edges that matter are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Edge
+     - Event
+   * - first ``core_clk`` edge after ``core_rst_n`` falls
+     - the request is forced high, at most 0.84 ns after the fall
+   * - second ``ref_clk`` edge after that
+     - the write side's ``sync_cell`` holds the new request, at most
+       3.34 ns after the fall, and keeps it until the read side drops it
+   * - first ``core_clk`` edge after ``core_rst_n`` rises
+     - the ``reset_sync`` and the acknowledge's ``sync_cell`` take their
+       first samples
+   * - second ``core_clk`` edge after the rise
+     - the synchronized core reset rises, and the acknowledge shows the
+       sample of the first edge
+   * - third ``core_clk`` edge after the rise
+     - the read side can take an acknowledge for the first time
+
+The first acknowledge that the read side can take was therefore sampled
+from the write side after ``core_rst_n`` rose. With both clocks at their
+worst phase, it belongs to the new clear if the reset lasts longer than
+1 ``core_clk`` and 2 ``ref_clk`` cycles (3.34 ns). The minimum of 4 cycles
+of each clock (5 ns) is more than a ``ref_clk`` cycle longer, which covers a
+``sync_cell`` that resolves one edge late. It is long enough at any clock
+rates, because 4 cycles of the slower clock are always at least 1
+``core_clk`` and 3 ``ref_clk`` cycles. A ``core_rst_n`` shorter than the
+minimum may let the read side take an old acknowledge.
+
+The same count makes the handshake known in four-state simulation from
+power-up, where every register starts unknown: the forced request is the
+first known value in the loop, and it has passed the request's and the
+acknowledge's ``sync_cell`` before the read side uses the acknowledge. The
+project's four-state check holds ``core_rst_n`` alone, and both resets
+together, for exactly the 5 ns minimum from power-up. Its first
+``core_clk`` edge comes almost a cycle after the resets fall, with a
+``ref_clk`` edge just before it, and the release falls just before a
+``core_clk`` edge, so that the request reaches the write side as late, and
+the read side looks at the acknowledge as early, as the count allows.
 
 The lane resynchronizes the top's core reset with its own ``reset_sync``.
 
@@ -645,8 +711,9 @@ Original read, from the engine to the original buffer: ``original_read``,
 ``original_read_slot[1:0]`` and ``original_read_row[3:0]`` come from engine
 registers loaded at edge X. The memory samples them at edge X + 1, and the
 16-sample row is on ``original_read_data[159:0]`` only between edges X + 1
-and X + 2. A read has priority over a write of the original stream, which
-waits a cycle.
+and X + 2. The engine reads the four rows of a subblock's block in four
+consecutive cycles of each 6-cycle step, and a read has priority over a
+write of the original stream, which waits up to four cycles.
 
 CU done, from the engine to the front end: a one-cycle ``done_valid`` with
 ``done_result[63:0]`` in the format of the result port, ``done_buffer`` and
@@ -833,3 +900,15 @@ Changes after the freeze:
      - The top's gate-level simulation from random start seed 1 failed at
        time 0: the lane's ``origin_range`` assertion fired on registers
        that power-up had filled before any reset acted.
+   * - 8a34a3a
+     - ``core_rst_n`` forces the reference FIFO's clear request at its first
+       ``core_clk`` edge, and the ``sync_cell`` that brought the write
+       side's copy of the core reset back to the read side is removed. The
+       top's netlist loses its two registers; the lane's is unchanged.
+     - The four-state check from power-up with ``core_rst_n`` alone held
+       for the 5 ns minimum found ``reference_ready``, and later every
+       control output, unknown: the request was forced only after the
+       returned reset, so its acknowledge was still unknown when the read
+       side first used it. The synthesized top of the frozen RTL still
+       failed at 6.5 ns at one of 64 clock phases, and passed at 7 ns at
+       all of them.
