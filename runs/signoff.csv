@@ -13,6 +13,21 @@ axinite_lane,setup_slack_ns,0.040781
 axinite_lane,synth_cells,13126
 axinite_lane,timed_endpoints,9340
 axinite_lane,wire_length_um,137521
+axinite_lane_eco,bench_cost_return_cycles,28
+axinite_lane_eco,bench_cu_cycles,1536
+axinite_lane_eco,cell_area_um2,4023.45
+axinite_lane_eco,core_area_um2,18581.9
+axinite_lane_eco,die_area_um2,18895.7
+axinite_lane_eco,eco_changed_percent,2.52811
+axinite_lane_eco,excepted_endpoints,0
+axinite_lane_eco,exceptions,4
+axinite_lane_eco,hold_slack_ns,0.008833
+axinite_lane_eco,period_ns,0.84175
+axinite_lane_eco,power_mw,42.4141
+axinite_lane_eco,setup_slack_ns,0.034372
+axinite_lane_eco,synth_cells,20632
+axinite_lane_eco,timed_endpoints,18204
+axinite_lane_eco,wire_length_um,199035
 axinite_top,bench_cost_return_cycles,26
 axinite_top,bench_cu_cycles,2304
 axinite_top,cell_area_um2,3778
