@@ -666,12 +666,18 @@ ECO_THREADS = 4
 # with the top; 8 ps at the top, whose input ports read about 4 ps worse
 # in flat timing, and where each further ps costs about 300 buffers of
 # the 3% that the ECO may add. A round that leaves a miss on the
-# extracted wires is followed by another.
+# extracted wires is followed by another: up to 5 in the lane, and up to
+# 8 at the top, where the buffers that a round puts on the fill and
+# original-block buses drive 90 to 110 um of M6 and M7 beside the other
+# bits, come out up to half again slower than estimated, and need a few
+# more rounds. Keeping a wider slew margin at every round instead took
+# 832 buffers in the first round, more than the 3% allows.
 ECO_SLEW_MARGIN = 10
 ECO_HOLD_MARGIN_lane = 10
 ECO_HOLD_MARGIN_top = 8
-ECO_ROUNDS = 5
-eco_aims = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_ROUNDS=$(ECO_ROUNDS)
+ECO_ROUNDS_lane = 5
+ECO_ROUNDS_top = 8
+eco_aims = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_ROUNDS=$(ECO_ROUNDS_$(1))
 ECO_SCRIPTS = eco/eco_steps.tcl
 
 # ---------------------------------------------------------------------------

@@ -114,10 +114,20 @@ Settings
        sign-off, whose reference register is its own. On the width-4 base
        every further ps took about 300 more buffers, of the 3% of instances
        that the ECO may add.
-   * - ``ECO_ROUNDS``
+   * - ``ECO_ROUNDS_lane``
      - 5
-     - Most rounds of repair and routing. The stage fails if the last round
-       still misses, and keeps that database as ``5_route_missed.odb``.
+     - Most rounds of repair and routing in the lane. The stage fails if the
+       last round still misses, and keeps that database as
+       ``5_route_missed.odb``.
+   * - ``ECO_ROUNDS_top``
+     - 8
+     - Most rounds at the top. The buffers that a round puts on the fill and
+       original-block buses drive 90 to 110 um of M6 and M7 beside the other
+       bits of the bus, and come out up to half again slower once routed
+       than their estimate, so each round leaves a few of them over 120 ps.
+       On the width-6 base five rounds left one such net, at 142 ps. A wider
+       slew margin at every round took 832 buffers in the first round, more
+       than the 3% allows.
    * - ``ECO_RTL_ROOT``
      - ``.``
      - Folder of the RTL that the base was built from, for the equivalence
