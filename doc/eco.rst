@@ -114,6 +114,14 @@ Settings
        sign-off, whose reference register is its own. On the width-4 base
        every further ps took about 300 more buffers, of the 3% of instances
        that the ECO may add.
+   * - ``ECO_SETUP_MARGIN_top``
+     - 10 ps
+     - Setup at the top is repaired where it is under 10 ps. The top's output
+       ports read about 7 ps worse in flat timing, where the budget counts
+       from a register inside a lane, than in the ECO's timing with the lane
+       views. On the width-6 base the ECO spent those ps with a repair aimed
+       at zero and left -4.3 ps in flat timing. The lane repairs setup only
+       where it fails.
    * - ``ECO_ROUNDS_lane``
      - 5
      - Most rounds of repair and routing in the lane. The stage fails if the
@@ -184,7 +192,8 @@ Each runs every level and fails if any level fails or cannot run.
 
 The top's proof has not been decided. On the width-4 revision it ended
 without an answer (exit 2) at its budget, also with both resets named and
-with registers paired by name, so it fails, as an undecided proof must. The
+with registers paired by name, and on the width-6 revision again after
+376 s, so it fails, as an undecided proof must. The lane's proof passes. The
 sign-off command's ``equiv`` and ``rtl`` checks compare the top's ECO
 netlist with its synthesized netlist and its RTL, and passed there.
 
@@ -203,6 +212,58 @@ and the lane's ECO verdict.
 ``make signoff-eco`` runs the sign-off command on the lane's ECO revision,
 then on the top's, and then the ECO checks. ``make signoff`` runs it after
 the base.
+
+Results on the width-6 base
+---------------------------
+
+The figures below are from the run recorded in the runs as ``eco6_1``. The
+top's column is its eight-round revision, before the setup margin, which
+failed flat timing. Slack and slew are in ps, at the slow corner unless
+stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+     - Target
+   * - setup, functional (flat timing)
+     - 30.9
+     - -4.3
+     - at least 0
+   * - hold at the fast corner (flat timing)
+     - 9.9
+     - 7.9
+     - at least 0, with 10 ps uncertainty
+   * - worst data slew
+     - 103.4
+     - 119.5
+     - at most 120
+   * - worst clock slew
+     - 60.4
+     - 68.3
+     - at most 80
+   * - instances added and moved
+     - 2.29%
+     - 2.62%
+     - at most 3%
+   * - hold buffer area
+     - 4.44%
+     - 3.88%
+     - under 8%
+   * - SLVT share
+     - 12.5%
+     - 6.7%
+     - at most 32%
+   * - equivalence to the RTL
+     - proved
+     - undecided
+     - proved
+   * - sign-off
+     - PASS
+     - not run
+     - PASS
 
 Moving to a new base
 --------------------

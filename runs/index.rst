@@ -221,6 +221,26 @@ and area the standard-cell area with taps, memories excluded.
      -
      -
      - 34f1a8d
+   * - ``lane_eco6_1``
+     - lane
+     - ECO, sign-off passed
+     - +34.4
+     - 0
+     - +8.8
+     -
+     - 0
+     - 4,023
+     - 828c32b
+   * - ``top_eco6_1``
+     - top
+     - ECO, flat timing failed
+     - -4.3 (flat)
+     -
+     - +7.9
+     -
+     -
+     - 3,956
+     - 828c32b
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -230,7 +250,7 @@ Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_signoff_2_report.txt``, ``lane_drc_seeds.rst``, ``top_signoff_3.rst``
 (``top_signoff_3`` and ``top_signoff_4``, with ``top_signoff_4_report.txt``),
 ``flat_timing_1.rst``, ``clean_rebuild_1.rst``, ``bench_1.rst``, ``mutants_top_1.rst`` and
-``mutants_2.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
+``mutants_2.rst``, and ``eco6_1.rst`` (``lane_eco6_1`` and ``top_eco6_1``). ``lane_synth_1`` is the RTL's first synthesis, with its
 own constraints and no scan: 13,024 cells against the planned 26,000, which
 the specification corrects. ``signoff.csv`` holds the figures that
 sign-off's record check compares.
