@@ -676,12 +676,8 @@ ECO_SLEW_MARGIN = 10
 ECO_HOLD_MARGIN_lane = 10
 ECO_HOLD_MARGIN_top = 8
 ECO_ROUNDS_lane = 5
-# Setup at the top is aimed 10 ps past zero. Its output ports read about
-# 7 ps worse in flat timing than in the ECO's own timing with the lane
-# views, and the base had 0.5 ps there with the ECO constraints.
-ECO_SETUP_MARGIN_top = 10
 ECO_ROUNDS_top = 8
-eco_aims = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_ROUNDS=$(ECO_ROUNDS_$(1))$(if $(ECO_SETUP_MARGIN_$(1)), ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)))
+eco_aims = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_ROUNDS=$(ECO_ROUNDS_$(1))
 ECO_SCRIPTS = eco/eco_steps.tcl
 
 # ---------------------------------------------------------------------------

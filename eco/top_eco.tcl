@@ -37,14 +37,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
-  # Keep setup in hand at the output ports, which read about 7 ps worse
-  # in flat timing and sign-off than here, where the lanes are views
-  set controls [get_ports {scan_en test_mode}]
-  set_case_analysis 0 $controls
-  if {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
-  }
-  unset_case_analysis $controls
+  eco_repair_setup
 
   # Legalize the round's new and resized cells only
   eco_legalize $before
