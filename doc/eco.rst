@@ -114,14 +114,6 @@ Settings
        sign-off, whose reference register is its own. On the width-4 base
        every further ps took about 300 more buffers, of the 3% of instances
        that the ECO may add.
-   * - ``ECO_SETUP_MARGIN_top``
-     - 10 ps
-     - Setup at the top is repaired where it is under 10 ps. The top's output
-       ports read about 7 ps worse in flat timing, where the budget counts
-       from a register inside a lane, than in the ECO's timing with the lane
-       views. On the width-6 base the ECO spent those ps with a repair aimed
-       at zero and left -4.3 ps in flat timing. The lane repairs setup only
-       where it fails.
    * - ``ECO_ROUNDS_lane``
      - 5
      - Most rounds of repair and routing in the lane. The stage fails if the

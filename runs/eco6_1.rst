@@ -6,8 +6,8 @@ both levels, with the scripts unchanged from the width-4 revision at first.
 The lane's ECO met every target in one round and passed sign-off. The top's
 ECO first missed on slew after five rounds, met it in eight, and then
 failed flat timing by 4.3 ps of setup at an output port. A setup margin at
-the top followed, and its run had not finished when this record was
-written, so the top's ECO revision is not signed off.
+the top then missed slew and the 3% limit, and was taken out again. The
+top's ECO revision is not signed off.
 
 Lane
 ----
@@ -125,8 +125,24 @@ around it. The base with the ECO constraints had only 0.5 ps on it in flat
 timing, against 7.8 ps in the ECO's own timing, because there the output
 budget counts from the lane view's clock arrival and in flat timing from a
 register inside a lane. The ECO repaired setup only below zero, so it
-spent these 7 ps. The top's ECO now aims setup 10 ps past zero
-(``ECO_SETUP_MARGIN_top``).
+spent these 7 ps. A second run aimed setup at the top 10 ps past zero. Its
+first round reached 11.3 ps of setup with seven cells upsized, but the
+later rounds' slew repairs on the buses moved more cells, and after eight
+rounds 3 pins were still over 120 ps and 681 cells were added and 309 moved,
+3.69% of the instances:
+
+::
+
+    == Round 8 on extracted wires
+    slow: functional setup WNS 11.1 TNS 0.0, hold WNS 22.5 TNS 0.0
+    fast: functional setup WNS 197.6 TNS 0.0, hold WNS 7.5 TNS 0.0
+    Against the base: 681 cells added, 224 resized, 309 moved, 0 removed, of 26837
+    [ERROR FLW-0380] The ECO still misses after 8 rounds.
+
+The margin was taken out again, so the scripts give the eight-round
+revision. The output paths to ``result_data`` need a repair of their own
+that adds no instances, such as upsizing on that path alone, and that was
+not tried.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +187,9 @@ at SS and 9.3 ps of hold at FF.
 What was not run
 ----------------
 
-The top's run with the setup margin had not finished when this record was
-written, so its flat timing, its checks and the top's sign-off were not
-run, and the top's ECO revision has no sign-off result. The top's
+The top's sign-off was not run, because no top revision passed the ECO's
+own checks within the time given, and the top's ECO revision has no
+sign-off result. The top's
 equivalence proof on the eight-round revision stayed undecided (exit 2
 after 376 s, "INCONCLUSIVE ... no relation between the registers was
 found"), as on the width-4 revision, so it fails. The base's
