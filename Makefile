@@ -706,3 +706,302 @@ $(foreach level,$(VIEW_LEVELS),\
     $(eval $(call handoff_view,$(VIEWS)/$(level)/$(view),$(VIEW_MODELS_$(level))/$(view)))))
 
 views: $(VIEW_FILES)
+
+# ===========================================================================
+# Hold and transition ECO
+# ===========================================================================
+
+# The ECO revision starts from each level's final database and extracted
+# wires as the base flow leaves them, so the base is built first and its
+# sources stay as they are. The scripts in eco/ repair hold against 10 ps
+# of uncertainty and data-net transition against 120 ps on those
+# databases, with the clock trees, memories and pins frozen, and route the
+# change. The flow's own finishing steps then write the DEF, netlist,
+# extracted parasitics and GDS of the revision under build/lane_eco and
+# build/top_eco. ECO_RTL_ROOT names the folder of the RTL that the base
+# was built from, for the equivalence proofs.
+ECO_RTL_ROOT ?= .
+ECO_THREADS = 4
+
+# Repair aims. Transition keeps 10% of each limit in hand, since the
+# routed wires of a repaired net come out slower than its estimate. Hold
+# is aimed past the uncertainty by a margin: 10 ps in the lane, as in the
+# base flow, since hold inside a lane reads 4 to 6 ps worse in flat timing
+# with the top; 8 ps at the top, whose input ports read about 4 ps worse
+# in flat timing, and where each further ps costs about 300 buffers of
+# the 3% that the ECO may add. A round that leaves a miss on the
+# extracted wires is followed by another: up to 5 in the lane, and up to
+# 8 at the top, where the buffers that a round puts on the fill and
+# original-block buses drive 90 to 110 um of M6 and M7 beside the other
+# bits, come out up to half again slower than estimated, and need a few
+# more rounds. Keeping a wider slew margin at every round instead took
+# 832 buffers in the first round, more than the 3% allows.
+ECO_SLEW_MARGIN = 10
+ECO_HOLD_MARGIN_lane = 10
+ECO_HOLD_MARGIN_top = 8
+ECO_ROUNDS_lane = 5
+ECO_ROUNDS_top = 8
+eco_aims = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_ROUNDS=$(ECO_ROUNDS_$(1))
+ECO_SCRIPTS = eco/eco_steps.tcl
+
+# ---------------------------------------------------------------------------
+# Lane ECO
+# ---------------------------------------------------------------------------
+
+LANE_ECO = build/lane_eco
+LANE_ECO_SDC = flow/constraints/lane_eco.sdc
+LANE_ECO_FLOW_HOME = $(LANE_ECO)/flow
+LANE_ECO_RESULTS = $(LANE_ECO_FLOW_HOME)/results/asap7/axinite_lane/eco
+
+# Run one or more steps of the open flow on the lane's ECO revision
+LANE_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(LANE_SETTINGS)/config.mk \
+  WORK_HOME=$(CURDIR)/$(LANE_ECO_FLOW_HOME) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(LANE)/synth.v \
+  $(PLACE_ROUTE_SETTINGS)
+
+.PHONY: lane-eco lane-eco-views
+LANE_ECO_FINAL = $(LANE_ECO)/final.odb $(LANE_ECO)/final.def $(LANE_ECO)/final.v $(LANE_ECO)/final.sdc \
+  $(LANE_ECO)/final.spef $(LANE_ECO)/final.gds
+LANE_ECO_INPUTS = $(LANE)/final.odb $(LANE)/final.spef $(LANE_SDC) $(LANE_ECO_SDC) $(LANE_COMMON_SETTINGS) \
+  eco/lane_eco.tcl $(ECO_SCRIPTS) $(LANE_SETTINGS)/gds_pins.py
+
+lane-eco: $(LANE_ECO_FINAL)
+
+$(eval $(call input_sum,$(LANE_ECO)/sums/eco.sum,$(LANE_ECO_INPUTS),$(call eco_aims,lane)))
+
+# Repair and route on the base, then fill, the final report's extraction
+# and the GDS as the base's final stage has them
+$(LANE_ECO_FINAL) &: $(LANE_ECO)/sums/eco.sum | $(LANE)/final.odb
+	@echo "Running the lane's ECO"
+	rm -rf $(LANE_ECO_FLOW_HOME)
+	mkdir -p $(LANE_ECO_RESULTS)
+	$(LANE_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/lane_eco.tcl RUN_LOG_NAME_STEM=eco $(call eco_aims,lane) \
+	  ECO_BASE_DATABASE=$(CURDIR)/$(LANE)/final.odb ECO_BASE_SPEF=$(CURDIR)/$(LANE)/final.spef \
+	  ECO_SDC=$(CURDIR)/$(LANE_ECO_SDC) ECO_DATABASE=$(CURDIR)/$(LANE_ECO_RESULTS)/5_route.odb run > $(LANE_ECO)/eco.log 2>&1
+	$(LANE_ECO_FLOW) do-finish do-gds > $(LANE_ECO)/final.log 2>&1
+	for kind in odb def v sdc spef; do cp $(LANE_ECO_RESULTS)/6_final.$$kind $(LANE_ECO)/final.$$kind; done
+	python3 $(LANE_SETTINGS)/gds_pins.py --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --input $(LANE_ECO_RESULTS)/6_final.gds --output $(LANE_ECO)/final.gds > $(LANE_ECO)/final_pins.log 2>&1
+	$(call check_lane_band,$(LANE_ECO)/final.def) > $(LANE_ECO)/final_band.log 2>&1 || { cat $(LANE_ECO)/final_band.log >&2; rm $(LANE_ECO)/final.gds; exit 1; }
+	grep -E '^(==|ECO round|slow:|fast:|Against|Froze|Legalized)' $(LANE_ECO)/eco.log
+
+# Views of the lane's ECO revision for the top: the abstract, and a timing
+# view of each corner, each written in a session with that corner alone,
+# from the ECO constraints on a copy of the lane's without set_driving_cell
+LANE_ECO_VIEWS = $(LANE_ECO)/views
+LANE_ECO_LEF = $(LANE_ECO_VIEWS)/axinite_lane.lef
+LANE_ECO_LIBERTY_VIEWS = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_ECO_VIEWS)/axinite_lane_$(corner).lib)
+LANE_ECO_VIEW_INPUTS = $(LANE_ECO)/final.odb $(LANE_ECO)/final.spef $(LANE_SDC) $(LANE_ECO_SDC) $(LANE_COMMON_SETTINGS) \
+  $(LANE_SETTINGS)/view_timing.tcl $(LANE_SETTINGS)/view_abstract.tcl
+
+lane-eco-views: $(LANE_ECO_LEF) $(LANE_ECO_LIBERTY_VIEWS)
+
+$(eval $(call input_sum,$(LANE_ECO_VIEWS)/sums/lane_views.sum,$(LANE_ECO_VIEW_INPUTS)))
+
+$(LANE_ECO_LEF) $(LANE_ECO_LIBERTY_VIEWS) &: $(LANE_ECO_VIEWS)/sums/lane_views.sum | $(LANE_ECO)/final.odb
+	@echo "Writing the views of the lane's ECO revision"
+	grep -v '^ *set_driving_cell' $(LANE_SDC) > $(LANE_ECO_VIEWS)/lane.sdc
+	cp $(LANE_ECO_SDC) $(LANE_ECO_VIEWS)/lane_eco.sdc
+	for corner in $(LANE_VIEW_CORNERS); do \
+	  $(LANE_ECO_FLOW) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/$(LANE_SETTINGS)/view_timing.tcl RUN_LOG_NAME_STEM=view_$$corner \
+	    LANE_DATABASE=$(CURDIR)/$(LANE_ECO)/final.odb LANE_SPEF=$(CURDIR)/$(LANE_ECO)/final.spef \
+	    VIEW_SDC=$(CURDIR)/$(LANE_ECO_VIEWS)/lane_eco.sdc VIEW_LIBERTY=$(CURDIR)/$(LANE_ECO_VIEWS)/axinite_lane_$$corner.lib.new \
+	    run > $(LANE_ECO_VIEWS)/view_$$corner.log 2>&1 || exit 1; \
+	done
+	$(LANE_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/$(LANE_SETTINGS)/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract \
+	  LANE_DATABASE=$(CURDIR)/$(LANE_ECO)/final.odb VIEW_LEF=$(CURDIR)/$(LANE_ECO_LEF).new run > $(LANE_ECO_VIEWS)/view_abstract.log 2>&1
+	for corner in $(LANE_VIEW_CORNERS); do mv $(LANE_ECO_VIEWS)/axinite_lane_$$corner.lib.new $(LANE_ECO_VIEWS)/axinite_lane_$$corner.lib; done
+	mv $(LANE_ECO_LEF).new $(LANE_ECO_LEF)
+
+# ---------------------------------------------------------------------------
+# Top ECO
+# ---------------------------------------------------------------------------
+
+TOP_ECO = build/top_eco
+TOP_ECO_SDC = flow/constraints/top_eco.sdc
+TOP_ECO_FLOW_HOME = $(TOP_ECO)/flow
+TOP_ECO_RESULTS = $(TOP_ECO_FLOW_HOME)/results/asap7/axinite_top/eco
+
+# Run one or more steps of the open flow on the top's ECO revision, with
+# the views of the lane's ECO revision in place of the base lane's
+TOP_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_SETTINGS)/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_ECO_FLOW_HOME) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth.v \
+  TOP_LANE_LEF=$(CURDIR)/$(LANE_ECO_LEF) \
+  TOP_LANE_LIBERTY_SLOW=$(CURDIR)/$(LANE_ECO_VIEWS)/axinite_lane_slow.lib \
+  TOP_LANE_LIBERTY_FAST=$(CURDIR)/$(LANE_ECO_VIEWS)/axinite_lane_fast.lib \
+  TOP_LANE_LIBERTY_TYPICAL=$(CURDIR)/$(LANE_ECO_VIEWS)/axinite_lane_typical.lib \
+  TOP_FLOW_SDC=$(CURDIR)/$(TOP_ECO_SDC) \
+  $(PLACE_ROUTE_SETTINGS)
+
+.PHONY: top-eco
+TOP_ECO_FINAL = $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.sdc \
+  $(TOP_ECO)/final.spef $(TOP_ECO)/final.gds
+TOP_ECO_INPUTS = $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(TOP_ECO_SDC) $(TOP_COMMON_SETTINGS) \
+  $(LANE_ECO_LEF) $(LANE_ECO_LIBERTY_VIEWS) $(LANE_ECO)/final.gds $(TOP_SETTINGS)/route.mk \
+  $(TOP_SETTINGS)/route_prepare.tcl $(TOP_SETTINGS)/tree_constraints.tcl $(TOP_SETTINGS)/final_prepare.tcl \
+  tools/route_layers_top.tcl eco/top_eco.tcl $(ECO_SCRIPTS) $(TOP_SETTINGS)/gds_merge.py $(LANE_SETTINGS)/gds_pins.py
+
+top-eco: $(TOP_ECO_FINAL) $(TOP_ECO)/final_crossing.log
+
+$(eval $(call input_sum,$(TOP_ECO)/sums/eco.sum,$(TOP_ECO_INPUTS),$(call eco_aims,top)))
+
+# Repair and route on the base, then fill, the final report's extraction,
+# and the GDS with the lane's ECO layout read into its lane cells
+$(TOP_ECO_FINAL) &: $(TOP_ECO)/sums/eco.sum | $(TOP)/final.odb $(LANE_ECO_LEF)
+	@echo "Running the top's ECO"
+	rm -rf $(TOP_ECO_FLOW_HOME)
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_eco.tcl RUN_LOG_NAME_STEM=eco $(call eco_aims,top) \
+	  ECO_BASE_DATABASE=$(CURDIR)/$(TOP)/final.odb ECO_BASE_SPEF=$(CURDIR)/$(TOP)/final.spef \
+	  ECO_DATABASE=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run > $(TOP_ECO)/eco.log 2>&1
+	$(TOP_ECO_FLOW) do-finish do-gds > $(TOP_ECO)/final.log 2>&1
+	for kind in odb def v sdc spef; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_ECO)/final.$$kind; done
+	python3 $(TOP_SETTINGS)/gds_merge.py --input $(TOP_ECO_RESULTS)/6_final.gds --block $(CURDIR)/$(LANE_ECO)/final.gds \
+	  --cell axinite_lane --output $(TOP_ECO_RESULTS)/6_final_merged.gds > $(TOP_ECO)/final_merge.log 2>&1
+	python3 $(LANE_SETTINGS)/gds_pins.py --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --input $(TOP_ECO_RESULTS)/6_final_merged.gds --output $(TOP_ECO)/final.gds > $(TOP_ECO)/final_pins.log 2>&1
+	grep -E '^(==|ECO round|slow:|fast:|Against|Froze|Legalized)' $(TOP_ECO)/eco.log
+
+$(TOP_ECO)/final_crossing.log: $(TOP_ECO)/final.def $(TOP_SETTINGS)/check_crossing.py
+	python3 $(TOP_SETTINGS)/check_crossing.py --def $< --lane-lef $(LANE_ECO_LEF) --layer M6 > $@.new 2>&1 || { cat $@.new >&2; exit 1; }
+	mv $@.new $@
+
+# ---------------------------------------------------------------------------
+# ECO checks
+# ---------------------------------------------------------------------------
+
+# Targets of the ECO that the sign-off command does not measure, on the
+# ECO revision of each level: instances added or moved against the base,
+# hold buffers of base and ECO together, SLVT share, data-net slew at every
+# mode and corner, clock slew, flat timing, and equivalence to the RTL.
+# Each check runs every level and fails if any level fails. The checks
+# that the base has too are its own targets, run on the ECO's files.
+ECO_CHECKS = build/eco_checks
+ECO_CHANGE_LIMIT = 3
+ECO_HOLD_LIMIT = 8
+ECO_SLEW_LIMIT = 120
+ECO_CLOCK_SLEW_LIMIT = 80
+ECO_CORNERS = slow fast typical
+ECO_MODES = func shift
+ECO_LEVELS = lane top
+
+# The own checks' settings for the ECO revision
+ECO_CHECK_FILES = CHECKS=$(ECO_CHECKS) \
+  CHECK_LANE_DATABASE=$(LANE_ECO)/final.odb CHECK_LANE_NETLIST=$(LANE_ECO)/final.v CHECK_LANE_SPEF=$(LANE_ECO)/final.spef \
+  CHECK_TOP_DATABASE=$(TOP_ECO)/final.odb CHECK_TOP_NETLIST=$(TOP_ECO)/final.v CHECK_TOP_SPEF=$(TOP_ECO)/final.spef \
+  CHECK_LANE_VIEW_DIRECTORY=$(LANE_ECO_VIEWS) \
+  CHECK_LANE_SDC_func=$(LANE_ECO_SDC:.sdc=_func.sdc) CHECK_LANE_SDC_shift=$(LANE_ECO_SDC:.sdc=_shift.sdc) \
+  CHECK_TOP_SDC_func=$(TOP_ECO_SDC:.sdc=_func.sdc) CHECK_TOP_SDC_shift=$(TOP_ECO_SDC:.sdc=_shift.sdc)
+
+.PHONY: eco-checks eco-check-changes eco-check-hold-buffers eco-check-slvt eco-check-data-slew eco-check-clock-slew \
+  eco-check-flat-timing eco-equivalence
+eco-checks:
+	$(call check_levels,eco-check,changes hold-buffers slvt data-slew clock-slew flat-timing)
+	$(MAKE) --no-print-directory eco-equivalence
+
+# Instances added or moved against the base, at most 3% of each level's
+eco-check-changes:
+	$(call check_levels,eco-check-changes,$(ECO_LEVELS))
+
+define eco_changes_level
+.PHONY: eco-check-changes-$(1)
+eco-check-changes-$(1):
+	@mkdir -p $(ECO_CHECKS)/changes
+	@python3 -B flow/checks/check_eco_changes.py --level $(1) --base $(2)/final.def --eco $(3)/final.def \
+	  --limit $(ECO_CHANGE_LIMIT) > $(ECO_CHECKS)/changes/$(1).log 2>&1; status=$$$$?; cat $(ECO_CHECKS)/changes/$(1).log; exit $$$$status
+endef
+$(eval $(call eco_changes_level,lane,$(LANE),$(LANE_ECO)))
+$(eval $(call eco_changes_level,top,$(TOP),$(TOP_ECO)))
+
+# Hold buffers of the base and the ECO together, which hold repair names
+# alike, under 8% of each level's cell area
+eco-check-hold-buffers:
+	$(MAKE) --no-print-directory check-hold-buffers $(ECO_CHECK_FILES) CHECK_HOLD_LIMIT=$(ECO_HOLD_LIMIT)
+
+# SLVT share of the cells of each level
+eco-check-slvt:
+	$(MAKE) --no-print-directory check-slvt $(ECO_CHECK_FILES)
+
+# Slew of every data net at every corner in both modes, against 120 ps
+eco-check-data-slew:
+	$(call check_levels,eco-check-data-slew,$(ECO_LEVELS))
+
+define eco_data_slew_level
+.PHONY: eco-check-data-slew-$(1)
+eco-check-data-slew-$(1):
+	@mkdir -p $(ECO_CHECKS)/data_slew
+	@failed=0; \
+	$$(foreach mode,$$(ECO_MODES),$$(foreach corner,$$(ECO_CORNERS),\
+	  CHECK_LEVEL=$(1) CHECK_MODE=$$(mode) CHECK_CORNER=$$(corner) CHECK_DATABASE=$(3)/final.odb CHECK_SPEF=$(3)/final.spef \
+	    CHECK_SDC=$$($(2)_ECO_SDC:.sdc=_$$(mode).sdc) CHECK_RC=$$(CHECK_RC) CHECK_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) \
+	    CHECK_LIBERTY="$$(call check_liberty,$$(corner),$(2)) $(4)" \
+	    $$(CHECK_SESSION) flow/checks/check_data_slew.tcl > $$(ECO_CHECKS)/data_slew/$(1)_$$(mode)_$$(corner).log 2>&1 || failed=1; \
+	  grep -v -E '^(read |generated-by|\[INFO|\[WARNING|wrote |  [^ ]+$$$$)' $$(ECO_CHECKS)/data_slew/$(1)_$$(mode)_$$(corner).log;)) \
+	exit $$$$failed
+endef
+$(eval $(call eco_data_slew_level,lane,LANE,$(LANE_ECO),))
+$(eval $(call eco_data_slew_level,top,TOP,$(TOP_ECO),$$(LANE_ECO_VIEWS)/axinite_lane_$$(corner).lib))
+
+# Clock slew at every pin of the trees, in each mode at each corner,
+# against the 80 ps that the ECO's constraints keep on clock paths
+eco-check-clock-slew:
+	$(call check_levels,eco-check-clock-slew,$(ECO_LEVELS))
+
+define eco_clock_slew_level
+.PHONY: eco-check-clock-slew-$(1)
+eco-check-clock-slew-$(1):
+	@mkdir -p $(ECO_CHECKS)/clock_slew
+	@failed=0; \
+	for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	  log=$(ECO_CHECKS)/clock_slew/$(1)_$$$${mode}_$$$$corner.log; \
+	  $$($(2)_ECO_FLOW) CORNERS=$$$$corner RUN_SCRIPT=$(CURDIR)/flow/check_clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$$$${mode}_$$$$corner \
+	    CLOCK_SLEW_DATABASE=$(CURDIR)/$(3)/final.odb CLOCK_SLEW_SPEF=$(CURDIR)/$(3)/final.spef \
+	    CLOCK_SLEW_SDC=$(CURDIR)/$$($(2)_ECO_SDC:.sdc=)_$$$$mode.sdc CLOCK_SLEW_MODE=$$$$mode \
+	    CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) run > $$$$log 2>&1 || failed=1; \
+	  grep -h -E '^(Checking|Clock slew|[0-9]+ clock tree pins)' $$$$log; \
+	  grep -h '^Fault' $$$$log | head -20; \
+	done; done; \
+	exit $$$$failed
+endef
+$(eval $(call eco_clock_slew_level,lane,LANE,$(LANE_ECO)))
+$(eval $(call eco_clock_slew_level,top,TOP,$(TOP_ECO)))
+
+# Flat timing of the top with every lane's ECO netlist and parasitics,
+# and of the lane alone, in both modes at the slow and fast corners
+eco-check-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing $(ECO_CHECK_FILES) CHECK_FLAT_LEVELS="lane top"
+
+# Equivalence of each level's ECO netlist to the RTL that the base was
+# built from. The top is proved with its lanes and memories as blocks, by
+# their views, as each lane is proved at its own level.
+eco-equivalence: eco-equivalence-lane eco-equivalence-top
+
+.PHONY: eco-equivalence-lane eco-equivalence-top
+eco-equivalence-lane: $(LANE_ECO)/final.odb
+	$(call equivalence_proof,axinite_lane,core_clk,$(LANE_ECO)/final.odb,$(realpath build)/lane_eco/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(LANE_RTL)))
+
+eco-equivalence-top: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_ECO_VIEWS)/axinite_lane_slow.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
+eco-equivalence-top: $(TOP_ECO)/final.odb
+	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP_ECO)/final.odb,$(realpath build)/top_eco/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+
+# ---------------------------------------------------------------------------
+# ECO sign-off
+# ---------------------------------------------------------------------------
+
+# The ECO revision of each level, signed off with its own configuration,
+# lane first since the top's levels check reads the lane's verdict, and
+# then the ECO checks. The whole sign-off takes the ECO revision too.
+.PHONY: signoff-eco signoff-lane-eco signoff-top-eco
+signoff-eco: signoff-lane-eco signoff-top-eco eco-checks
+
+signoff-lane-eco: lane-eco lane-eco-views eco-check-clock-slew-lane
+	signoff run signoff/axinite_lane_eco.toml -j $(ECO_THREADS) --out build/signoff/axinite_lane_eco
+
+signoff-top-eco: top-eco eco-check-clock-slew-top signoff-lane-eco
+	signoff run signoff/axinite_top_eco.toml -j $(ECO_THREADS) --out build/signoff/axinite_top_eco
+
+signoff: signoff-eco
