@@ -742,6 +742,13 @@ ECO_HOLD_MARGIN_top = 8
 ECO_ROUNDS_lane = 5
 ECO_ROUNDS_top = 8
 eco_aims = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_ROUNDS=$(ECO_ROUNDS_$(1))
+
+# The top's functional outputs are repaired against 10 ps more delay
+# outside the block than their budgets. Flat timing takes the reference
+# register of the output budgets among the lanes' registers, which the
+# ECO sees only through their timing views, and it read the base's result
+# ports 7.3 ps worse than the ECO's own timing did.
+ECO_OUTPUT_MARGIN_top = 10
 ECO_SCRIPTS = eco/eco_steps.tcl
 
 # ---------------------------------------------------------------------------
@@ -846,7 +853,7 @@ TOP_ECO_INPUTS = $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(TOP_ECO_SDC) $(
 
 top-eco: $(TOP_ECO_FINAL) $(TOP_ECO)/final_crossing.log
 
-$(eval $(call input_sum,$(TOP_ECO)/sums/eco.sum,$(TOP_ECO_INPUTS),$(call eco_aims,top)))
+$(eval $(call input_sum,$(TOP_ECO)/sums/eco.sum,$(TOP_ECO_INPUTS),$(call eco_aims,top) ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN_top)))
 
 # Repair and route on the base, then fill, the final report's extraction,
 # and the GDS with the lane's ECO layout read into its lane cells
@@ -854,7 +861,7 @@ $(TOP_ECO_FINAL) &: $(TOP_ECO)/sums/eco.sum | $(TOP)/final.odb $(LANE_ECO_LEF)
 	@echo "Running the top's ECO"
 	rm -rf $(TOP_ECO_FLOW_HOME)
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_eco.tcl RUN_LOG_NAME_STEM=eco $(call eco_aims,top) \
+	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_eco.tcl RUN_LOG_NAME_STEM=eco $(call eco_aims,top) ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN_top) \
 	  ECO_BASE_DATABASE=$(CURDIR)/$(TOP)/final.odb ECO_BASE_SPEF=$(CURDIR)/$(TOP)/final.spef \
 	  ECO_DATABASE=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run > $(TOP_ECO)/eco.log 2>&1
 	$(TOP_ECO_FLOW) do-finish do-gds > $(TOP_ECO)/final.log 2>&1

@@ -4,6 +4,114 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_steps.tcl]
 
+# Read the ECO constraints with the test controls out of the repairs, as
+# the base flow does. The functional outputs on core_clk then get
+# ECO_OUTPUT_MARGIN ps more delay outside the block, since flat timing
+# takes their reference register inside a lane and reads them worse than
+# this session, which sees the lanes only through their timing views.
+proc eco_read_constraints {output_margin} {
+  uplevel #0 {source $::env(TOP_SETTINGS)/tree_constraints.tcl}
+  set budget [uplevel #0 {set core_budget}]
+  foreach {ports delay} {candidate_ready 300 original_ready 340 {result_valid result_data[*]} 380} {
+    set_output_delay {*}$budget -max [expr {$delay + $output_margin}] [get_ports $ports]
+    set_output_delay {*}$budget -min 0 [get_ports $ports]
+  }
+}
+
+# Buffers and inverters that drive a data net over its slew limit on the
+# extracted wires, with the net and its limit
+proc eco_slew_drivers {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set cell [get_lib_cells -of_objects $inst]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        dict set drivers [get_full_name $inst] [list $net [lindex $line 1]]
+      }
+    }
+  }
+  return $drivers
+}
+
+# Worst slew on the pins of a net
+proc eco_net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Upsize the buffers and inverters that drive a data net over its slew
+# limit on the extracted wires, to the smallest cell of the same kind and
+# threshold voltage that brings the net under the limit less the margin.
+# The wire stays as routed, so the size is judged on its real load. A
+# buffer that repair would add instead gets a new wire, and on the spine's
+# buses such wires route with up to half again the capacitance of their
+# estimate, from the neighbouring bits.
+proc eco_upsize_slew_drivers {} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name entry} [eco_slew_drivers] {
+    lassign $entry net limit
+    set target [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+    if {[[$block findInst $name] isDoNotTouch]} {
+      continue
+    }
+    set cell [get_lib_cells -of_objects [get_cells $name]]
+    if {![regexp {^(BUF|INV)x[0-9]+[a-z]*(_ASAP7_75t_[A-Z]+)$} [get_name $cell] -> kind flavour]} {
+      continue
+    }
+    set area [get_property $cell area]
+    set larger {}
+    foreach candidate [get_lib_cells */${kind}x*$flavour] {
+      set candidate_name [get_name $candidate]
+      if {[get_property $candidate area] <= $area || [eco_dont_use $candidate_name]} {
+        continue
+      }
+      lappend larger [list [get_property $candidate area] $candidate_name]
+    }
+    set before [eco_net_slew $net]
+    set best [list $before [get_name $cell]]
+    foreach candidate [lsort -real -index 0 $larger] {
+      replace_cell $name [lindex $candidate 1]
+      set slew [eco_net_slew $net]
+      if {$slew < [lindex $best 0]} {
+        set best [list $slew [lindex $candidate 1]]
+      }
+      if {$slew <= $target} {
+        break
+      }
+    }
+    replace_cell $name [lindex $best 1]
+    if {[lindex $best 1] ne [get_name $cell]} {
+      incr count
+      puts [format "Upsized %s from %s to %s: %.1f ps to %.1f ps" $name [get_name $cell] [lindex $best 1] $before [lindex $best 0]]
+    }
+  }
+  puts "Upsized $count drivers of data nets over the slew limit"
+}
+
+# Whether a cell is barred from repairs
+proc eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Routed base with its extracted wires at each corner, and the lanes by
 # the timing views of their ECO revision. The constraints come after the
 # parasitics, since their port budgets count from the registers' mean
@@ -12,7 +120,7 @@ source [file join [file dirname [info script]] eco_steps.tcl]
 read_db $::env(ECO_BASE_DATABASE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 eco_read_parasitics $::env(ECO_BASE_SPEF)
-source $::env(TOP_SETTINGS)/tree_constraints.tcl
+eco_read_constraints $::env(ECO_OUTPUT_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
 eco_report_timing "Base with the ECO constraints"
 
@@ -35,6 +143,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Transition at every corner, hold with a margin over the uncertainty
   # at the fast corner, and setup in the functional mode where it fails
   global_route -start_incremental
+  eco_upsize_slew_drivers
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
   eco_repair_setup
@@ -53,7 +162,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set spef $::env(RESULTS_DIR)/eco_round_$round.spef
   write_spef $spef
   eco_read_parasitics $spef
-  source $::env(TOP_SETTINGS)/tree_constraints.tcl
+  eco_read_constraints $::env(ECO_OUTPUT_MARGIN)
   eco_report_timing "Round $round on extracted wires"
   eco_report_changes $base
   if {[eco_timing_met]} {
@@ -73,7 +182,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Free what the ECO held and save the revision
+# Free what the ECO held, and save the revision with its constraints as
+# they stand
 eco_thaw
+eco_read_constraints 0
 write_db $::env(ECO_DATABASE)
 write_sdc [file rootname $::env(ECO_DATABASE)].sdc
