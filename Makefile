@@ -680,9 +680,8 @@ $(TOP_LEF) $(TOP_LIBERTY_VIEWS) &: $(TOP_VIEWS)/sums/top_views.sum | $(TOP)/fina
 
 # Hand-off views of the base revision, each level in build/views/LEVEL/:
 # GDS, abstract LEF, Liberty of each corner, netlist, SPEF and the
-# constraints written with the final database. This block collects the
-# base revision alone; the ECO revision's views go in a block of their own
-# after it.
+# constraints written with the final database. The ECO revision's views
+# are added to the same target after the ECO stages.
 VIEWS = build/views
 VIEW_LEVELS = lane top
 VIEW_SOURCE_lane = $(LANE)
@@ -875,6 +874,51 @@ $(TOP_ECO_FINAL) &: $(TOP_ECO)/sums/eco.sum | $(TOP)/final.odb $(LANE_ECO_LEF)
 $(TOP_ECO)/final_crossing.log: $(TOP_ECO)/final.def $(TOP_SETTINGS)/check_crossing.py
 	python3 $(TOP_SETTINGS)/check_crossing.py --def $< --lane-lef $(LANE_ECO_LEF) --layer M6 > $@.new 2>&1 || { cat $@.new >&2; exit 1; }
 	mv $@.new $@
+
+# Views of the top's ECO revision for chip integration, as the base's:
+# the abstract, and a timing view of each corner, each written in a
+# session with that corner alone, from the ECO constraints on a copy of
+# the top's without set_driving_cell, with the lanes' ECO views
+TOP_ECO_VIEWS = $(TOP_ECO)/views
+TOP_ECO_LEF = $(TOP_ECO_VIEWS)/axinite_top.lef
+TOP_ECO_LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(TOP_ECO_VIEWS)/axinite_top_$(corner).lib)
+TOP_ECO_VIEW_INPUTS = $(TOP_ECO)/final.odb $(TOP_ECO)/final.spef $(TOP_SDC) $(TOP_ECO_SDC) $(TOP_COMMON_SETTINGS) \
+  $(LANE_ECO_LEF) $(LANE_ECO_LIBERTY_VIEWS) $(TOP_SETTINGS)/view_timing.tcl $(TOP_SETTINGS)/view_abstract.tcl
+
+.PHONY: top-eco-views
+top-eco-views: $(TOP_ECO_LEF) $(TOP_ECO_LIBERTY_VIEWS)
+
+$(eval $(call input_sum,$(TOP_ECO_VIEWS)/sums/top_views.sum,$(TOP_ECO_VIEW_INPUTS)))
+
+$(TOP_ECO_LEF) $(TOP_ECO_LIBERTY_VIEWS) &: $(TOP_ECO_VIEWS)/sums/top_views.sum | $(TOP_ECO)/final.odb
+	@echo "Writing the views of the top's ECO revision"
+	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(TOP_ECO_VIEWS)/top.sdc
+	cp $(TOP_ECO_SDC) $(TOP_ECO_VIEWS)/top_eco.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(TOP_ECO_FLOW) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/$(TOP_SETTINGS)/view_timing.tcl RUN_LOG_NAME_STEM=view_$$corner \
+	    TOP_DATABASE=$(CURDIR)/$(TOP_ECO)/final.odb TOP_SPEF=$(CURDIR)/$(TOP_ECO)/final.spef \
+	    VIEW_SDC=$(CURDIR)/$(TOP_ECO_VIEWS)/top_eco.sdc VIEW_LIBERTY=$(CURDIR)/$(TOP_ECO_VIEWS)/axinite_top_$$corner.lib.new \
+	    run > $(TOP_ECO_VIEWS)/view_$$corner.log 2>&1 || exit 1; \
+	done
+	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/$(TOP_SETTINGS)/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract \
+	  TOP_DATABASE=$(CURDIR)/$(TOP_ECO)/final.odb VIEW_LEF=$(CURDIR)/$(TOP_ECO_LEF).new run > $(TOP_ECO_VIEWS)/view_abstract.log 2>&1
+	for corner in $(VIEW_CORNERS); do mv $(TOP_ECO_VIEWS)/axinite_top_$$corner.lib.new $(TOP_ECO_VIEWS)/axinite_top_$$corner.lib; done
+	mv $(TOP_ECO_LEF).new $(TOP_ECO_LEF)
+
+# Hand-off views of the ECO revision, each level in build/views/LEVEL_eco/,
+# under the same names as the base's
+VIEW_SOURCE_lane_eco = $(LANE_ECO)
+VIEW_SOURCE_top_eco = $(TOP_ECO)
+VIEW_MODELS_lane_eco = $(LANE_ECO_VIEWS)
+VIEW_MODELS_top_eco = $(TOP_ECO_VIEWS)
+
+$(foreach level,$(VIEW_LEVELS),\
+  $(foreach kind,gds v spef sdc,\
+    $(eval $(call handoff_view,$(VIEWS)/$(level)_eco/axinite_$(level).$(kind),$(VIEW_SOURCE_$(level)_eco)/final.$(kind))))\
+  $(foreach view,axinite_$(level).lef $(foreach corner,$(VIEW_CORNERS),axinite_$(level)_$(corner).lib),\
+    $(eval $(call handoff_view,$(VIEWS)/$(level)_eco/$(view),$(VIEW_MODELS_$(level)_eco)/$(view)))))
+
+views: $(VIEW_FILES)
 
 # ---------------------------------------------------------------------------
 # ECO checks
