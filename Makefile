@@ -980,21 +980,23 @@ eco-check-slvt:
 eco-check-data-slew:
 	$(call check_levels,eco-check-data-slew,$(ECO_LEVELS))
 
-define eco_data_slew_level
-.PHONY: eco-check-data-slew-$(1)
-eco-check-data-slew-$(1):
-	@mkdir -p $(ECO_CHECKS)/data_slew
+# One level's check in each mode at each corner:
+#   $(call data_slew_level,TARGET,LEVEL,SETTINGS,FOLDER,VIEWS,CONSTRAINTS,LIMIT,LOGS)
+define data_slew_level
+.PHONY: $(1)
+$(1):
+	@mkdir -p $(8)
 	@failed=0; \
 	$$(foreach mode,$$(ECO_MODES),$$(foreach corner,$$(ECO_CORNERS),\
-	  CHECK_LEVEL=$(1) CHECK_MODE=$$(mode) CHECK_CORNER=$$(corner) CHECK_DATABASE=$(3)/final.odb CHECK_SPEF=$(3)/final.spef \
-	    CHECK_SDC=$$($(2)_ECO_SDC:.sdc=_$$(mode).sdc) CHECK_RC=$$(CHECK_RC) CHECK_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) \
-	    CHECK_LIBERTY="$$(call check_liberty,$$(corner),$(2)) $(4)" \
-	    $$(CHECK_SESSION) flow/checks/check_data_slew.tcl > $$(ECO_CHECKS)/data_slew/$(1)_$$(mode)_$$(corner).log 2>&1 || failed=1; \
-	  grep -v -E '^(read |generated-by|\[INFO|\[WARNING|wrote |  [^ ]+$$$$)' $$(ECO_CHECKS)/data_slew/$(1)_$$(mode)_$$(corner).log;)) \
+	  CHECK_LEVEL=$(2) CHECK_MODE=$$(mode) CHECK_CORNER=$$(corner) CHECK_DATABASE=$(4)/final.odb CHECK_SPEF=$(4)/final.spef \
+	    CHECK_SDC=$(6)_$$(mode).sdc CHECK_RC=$$(CHECK_RC) CHECK_SLEW_LIMIT=$(7) \
+	    CHECK_LIBERTY="$$(call check_liberty,$$(corner),$(3)) $(5)" \
+	    $$(CHECK_SESSION) flow/checks/check_data_slew.tcl > $(8)/$(2)_$$(mode)_$$(corner).log 2>&1 || failed=1; \
+	  grep -v -E '^(read |generated-by|\[INFO|\[WARNING|wrote |  [^ ]+$$$$)' $(8)/$(2)_$$(mode)_$$(corner).log;)) \
 	exit $$$$failed
 endef
-$(eval $(call eco_data_slew_level,lane,LANE,$(LANE_ECO),))
-$(eval $(call eco_data_slew_level,top,TOP,$(TOP_ECO),$$(LANE_ECO_VIEWS)/axinite_lane_$$(corner).lib))
+$(eval $(call data_slew_level,eco-check-data-slew-lane,lane,LANE,$(LANE_ECO),,$(LANE_ECO_SDC:.sdc=),$(ECO_SLEW_LIMIT),$(ECO_CHECKS)/data_slew))
+$(eval $(call data_slew_level,eco-check-data-slew-top,top,TOP,$(TOP_ECO),$$(LANE_ECO_VIEWS)/axinite_lane_$$(corner).lib,$(TOP_ECO_SDC:.sdc=),$(ECO_SLEW_LIMIT),$(ECO_CHECKS)/data_slew))
 
 # Clock slew at every pin of the trees, in each mode at each corner,
 # against the 80 ps that the ECO's constraints keep on clock paths
@@ -1055,4 +1057,26 @@ signoff-lane-eco: lane-eco lane-eco-views eco-check-clock-slew-lane
 signoff-top-eco: top-eco eco-check-clock-slew-top signoff-lane-eco
 	signoff run signoff/axinite_top_eco.toml -j $(ECO_THREADS) --out build/signoff/axinite_top_eco
 
-signoff: signoff-eco
+signoff: signoff-eco eco-summary
+
+# ---------------------------------------------------------------------------
+# ECO summary
+# ---------------------------------------------------------------------------
+
+# Hold, transition and setup of both revisions at every mode and corner,
+# for integration: slack from the sign-off reports, and the worst data-net
+# slew, the base's against its own 160 ps. It reads the sign-off results,
+# so it runs after make signoff.
+ECO_SUMMARY = build/eco_summary
+BASE_SLEW_LIMIT = 160
+
+.PHONY: eco-summary
+eco-summary: eco-summary-slew-lane eco-summary-slew-top
+	python3 -B flow/checks/eco_summary.py \
+	  --level lane=build/signoff/axinite_lane/report.json,build/signoff/axinite_lane_eco/report.json \
+	  --level top=build/signoff/axinite_top/report.json,build/signoff/axinite_top_eco/report.json \
+	  --base-slew $(ECO_SUMMARY)/base_slew --eco-slew $(ECO_CHECKS)/data_slew \
+	  --commit $$(git rev-parse --short HEAD) --output $(ECO_SUMMARY)/eco_summary.rst
+
+$(eval $(call data_slew_level,eco-summary-slew-lane,lane,LANE,$(LANE),,$(LANE_SDC:.sdc=),$(BASE_SLEW_LIMIT),$(ECO_SUMMARY)/base_slew))
+$(eval $(call data_slew_level,eco-summary-slew-top,top,TOP,$(TOP),$$(LANE_VIEWS)/axinite_lane_$$(corner).lib,$(TOP_SDC:.sdc=),$(BASE_SLEW_LIMIT),$(ECO_SUMMARY)/base_slew))
