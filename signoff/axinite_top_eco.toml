@@ -141,7 +141,7 @@ reason = "FIFO clear request and its acknowledge, four-phase handshake levels"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.second_stage", "u_ref_reset_sync.second_stage", "u_core_reset_to_ref.second_stage"]
+from = ["u_core_reset_sync.second_stage", "u_ref_reset_sync.second_stage"]
 reason = "each synchronized reset enters the other clock domain as a level through a two-stage synchronizer, so that it asserts and releases on that domain's edges"
 
 [[crossing]]
