@@ -633,15 +633,20 @@ $(eval $(call flat_timing_level,top,TOP))
 # Every level from the sources to GDS, the sign-off command on each, lane
 # first since the top's levels check reads the lane's verdict, and then the
 # project's own checks. Each run takes many minutes and most of the memory,
-# so they run one after the other.
-.PHONY: signoff signoff-lane signoff-top
+# so they run one after the other. make release is the same run with the
+# command's release bars, which allow nothing open.
+.PHONY: signoff signoff-lane signoff-top release
 signoff: signoff-lane signoff-top checks
 
+SIGNOFF_FLAGS =
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
 signoff-lane: lane-gds lane-views lane-clock-slew
-	signoff run signoff/axinite_lane.toml --out build/signoff/axinite_lane
+	signoff run signoff/axinite_lane.toml $(SIGNOFF_FLAGS) --out build/signoff/axinite_lane
 
 signoff-top: top-gds top-clock-slew signoff-lane
-	signoff run signoff/axinite_top.toml --out build/signoff/axinite_top
+	signoff run signoff/axinite_top.toml $(SIGNOFF_FLAGS) --out build/signoff/axinite_top
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -1052,10 +1057,10 @@ eco-equivalence-top: $(TOP_ECO)/final.odb
 signoff-eco: signoff-lane-eco signoff-top-eco eco-checks
 
 signoff-lane-eco: lane-eco lane-eco-views eco-check-clock-slew-lane
-	signoff run signoff/axinite_lane_eco.toml -j $(ECO_THREADS) --out build/signoff/axinite_lane_eco
+	signoff run signoff/axinite_lane_eco.toml $(SIGNOFF_FLAGS) -j $(ECO_THREADS) --out build/signoff/axinite_lane_eco
 
 signoff-top-eco: top-eco eco-check-clock-slew-top signoff-lane-eco
-	signoff run signoff/axinite_top_eco.toml -j $(ECO_THREADS) --out build/signoff/axinite_top_eco
+	signoff run signoff/axinite_top_eco.toml $(SIGNOFF_FLAGS) -j $(ECO_THREADS) --out build/signoff/axinite_top_eco
 
 signoff: signoff-eco eco-summary
 
