@@ -52,7 +52,9 @@ procedures of ``eco/eco_steps.tcl``. Each one takes these steps:
    clock arrival on the extracted wires. The top reads its lanes through the
    timing views of the lane's ECO revision, and the constraints again through
    the base flow's ``tree_constraints.tcl``, which keeps the test controls out
-   of the repairs.
+   of the repairs. At the top, the functional outputs on ``core_clk`` then get
+   ``ECO_OUTPUT_MARGIN`` more delay outside the block for the repairs, and
+   the revision's constraints are written without it.
 #. It marks every clock net, every cell on a clock net (tree buffers, clock
    gates, registers and memories) and every block as ``dont_touch``, so that
    no tree cell or register is sized or moved and no clock wire is routed
@@ -63,6 +65,11 @@ procedures of ``eco/eco_steps.tcl``. Each one takes these steps:
    of each limit in hand, then hold with a margin over the uncertainty, only
    at the endpoints that miss it, and setup in the functional mode where it
    fails. Hold repair names its buffers ``hold*``, as the base flow's does.
+   At the top, a round first upsizes each buffer or inverter that drives a
+   data net over its slew limit on the extracted wires, to the smallest cell
+   of the same kind and threshold voltage that brings the net 10% under the
+   limit. The wire stays as routed, so the new size is judged on its real
+   load.
 #. It legalizes only the cells that the round added or resized. Every other
    placed cell is set ``LOCKED`` for ``detailed_placement`` and ``PLACED``
    again afterwards.
@@ -121,13 +128,20 @@ Settings
        ``5_route_missed.odb``.
    * - ``ECO_ROUNDS_top``
      - 8
-     - Most rounds at the top. The buffers that a round puts on the fill and
+     - Most rounds at the top. The buffers that repair puts on the fill and
        original-block buses drive 90 to 110 um of M6 and M7 beside the other
-       bits of the bus, and come out up to half again slower once routed
-       than their estimate, so each round leaves a few of them over 120 ps.
-       On the width-6 base five rounds left one such net, at 142 ps. A wider
-       slew margin at every round took 832 buffers in the first round, more
-       than the 3% allows.
+       bits of the bus. Their wires are extracted with up to 1.4 times the
+       capacitance of the estimate, from the neighbouring bits, so a round
+       can leave a few of them over 120 ps, which the next round's upsizing
+       mends. A wider slew margin at every round took 832 buffers in the
+       first round, more than the 3% allows.
+   * - ``ECO_OUTPUT_MARGIN_top``
+     - 10 ps
+     - Flat timing takes the reference register of the output budgets among
+       the lanes' registers, which the ECO sees only through their timing
+       views. It read the base's result ports 7.3 ps worse than the ECO's own
+       timing did, so the ECO aims the functional outputs on ``core_clk``
+       10 ps past their budgets.
    * - ``ECO_RTL_ROOT``
      - ``.``
      - Folder of the RTL that the base was built from, for the equivalence

@@ -43,3 +43,19 @@ axinite_top,setup_slack_ns,0.056546
 axinite_top,synth_cells,17145
 axinite_top,timed_endpoints,27030
 axinite_top,wire_length_um,313079
+axinite_top_eco,bench_cost_return_cycles,28
+axinite_top_eco,bench_cu_cycles,1536
+axinite_top_eco,cell_area_um2,3959.48
+axinite_top_eco,core_area_um2,99653.3
+axinite_top_eco,die_area_um2,100386
+axinite_top_eco,eco_changed_percent,2.28337
+axinite_top_eco,excepted_endpoints,2002
+axinite_top_eco,exceptions,10
+axinite_top_eco,hold_slack_ns,0.006379
+axinite_top_eco,max_delays_ns,10.8417
+axinite_top_eco,period_ns,0.84175
+axinite_top_eco,power_mw,201.909
+axinite_top_eco,setup_slack_ns,0.055571
+axinite_top_eco,synth_cells,17145
+axinite_top_eco,timed_endpoints,27030
+axinite_top_eco,wire_length_um,314112
