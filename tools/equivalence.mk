@@ -10,7 +10,10 @@ EQUIVALENCE_LIBRARIES = $(realpath \
 # Wall time of one proof, in seconds
 EQUIVALENCE_BUDGET = 1800
 
-EQUIVALENCE_JOB = tools/equivalence_job.yaml
+# Job of each level. The top has two clocks and two resets, and is proved
+# from its resets in the functional mode.
+EQUIVALENCE_JOB_axinite_lane = tools/equivalence_job.yaml
+EQUIVALENCE_JOB_axinite_top = tools/equivalence_job_top.yaml
 EQUIVALENCE_NETLIST = tools/equivalence_netlist.tcl
 EQUIVALENCE_SCAN_OUTPUTS = scan_out
 
@@ -23,8 +26,9 @@ equivalence_list = $(subst $(equivalence_space),$(equivalence_comma)$(equivalenc
 #   $(call equivalence_proof,TOP,CLOCKS,DATABASE,FOLDER,SOURCES)
 # FOLDER must be a real path, and the inputs go one folder below it, since
 # the checker refuses a symbolic link and inputs in its working folder.
-# scan_en is held at 0 and the scan outputs are taken off both sides. Only
-# exit 0 is a proof; the budget ends an undecided search with exit 2.
+# The job is the one of TOP. scan_en is held at 0 and the scan outputs are
+# taken off both sides. Only exit 0 is a proof; the budget ends an
+# undecided search with exit 2.
 define equivalence_proof
 	@echo "Proving $(3) equal to the RTL of $(1)"
 	rm -rf $(4)
@@ -34,7 +38,7 @@ define equivalence_proof
 	$(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) --remove-port $(EQUIVALENCE_SCAN_OUTPUTS) \
 	  --findings $(4)/inputs/reference.findings --threads $(THREADS) -o $(4)/inputs/reference.v $(5) > $(4)/reference.log 2>&1
 	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(call equivalence_list,$(2))|" -e "s|@LIBRARIES@|$(call equivalence_list,$(EQUIVALENCE_LIBRARIES))|" \
-	  -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET)|" -e "s|@THREADS@|$(THREADS)|" $(EQUIVALENCE_JOB) > $(4)/job.yaml
+	  -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET)|" -e "s|@THREADS@|$(THREADS)|" $(or $(EQUIVALENCE_JOB_$(1)),$(error No equivalence job for $(1))) > $(4)/job.yaml
 	cd $(4) || exit 1; start=$$(date +%s); $(EQUIVALENCE) --config job.yaml > proof.log 2>&1; status=$$?; \
 	  grep -h -o 'Verdict: .*' proof.log; echo "Equivalence check of $(1): exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
 endef
