@@ -196,12 +196,13 @@ Each runs every level and fails if any level fails or cannot run.
      - equivalence of each level's ECO netlist to the RTL under
        ``ECO_RTL_ROOT``, the top with its lanes and memories as blocks
 
-The top's proof has not been decided. On the width-4 revision it ended
-without an answer (exit 2) at its budget, also with both resets named and
-with registers paired by name, and on the width-6 revision again after
-376 s, so it fails, as an undecided proof must. The lane's proof passes. The
-sign-off command's ``equiv`` and ``rtl`` checks compare the top's ECO
-netlist with its synthesized netlist and its RTL, and passed there.
+The top is proved in the functional mode from its two resets, held
+together, with registers that no reset sets given their start value after
+the reset, and with an x of the RTL read as any value. Glitches on the
+clocks and resets are not looked for in that proof, and are left to the
+sign-off command's crossings check. Without these settings the top's proof
+ended with no answer. The sign-off command's ``equiv`` and ``rtl`` checks
+also compare the top's ECO netlist with its synthesized netlist and its RTL.
 
 Sign-off
 --------
@@ -222,10 +223,9 @@ the base.
 Results on the width-6 base
 ---------------------------
 
-The figures below are from the run recorded in the runs as ``eco6_1``. The
-top's column is its eight-round revision, before the setup margin, which
-failed flat timing. Slack and slew are in ps, at the slow corner unless
-stated.
+The lane's figures are from the run recorded as ``eco6_1``, the top's from
+its third attempt, ``eco6_2``, with the output margin and the upsizing of
+slew drivers. Slack and slew are in ps, at the slow corner unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -236,39 +236,39 @@ stated.
      - Target
    * - setup, functional (flat timing)
      - 30.9
-     - -4.3
+     - 16.2
      - at least 0
    * - hold at the fast corner (flat timing)
      - 9.9
-     - 7.9
+     - 8.0
      - at least 0, with 10 ps uncertainty
    * - worst data slew
      - 103.4
-     - 119.5
+     - 112.2
      - at most 120
    * - worst clock slew
      - 60.4
-     - 68.3
+     - 67.7
      - at most 80
    * - instances added and moved
      - 2.29%
-     - 2.62%
+     - 2.05%
      - at most 3%
    * - hold buffer area
      - 4.44%
-     - 3.88%
+     - 3.86%
      - under 8%
    * - SLVT share
      - 12.5%
-     - 6.7%
+     - 7.3%
      - at most 32%
    * - equivalence to the RTL
      - proved
-     - undecided
+     - proved
      - proved
    * - sign-off
-     - PASS
-     - not run
+     - PASS (``lane_eco6_1``)
+     - PASS (``top_eco6_2``)
      - PASS
 
 Moving to a new base
