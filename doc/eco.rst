@@ -203,6 +203,10 @@ clocks and resets are not looked for in that proof, and are left to the
 sign-off command's crossings check. Without these settings the top's proof
 ended with no answer. The sign-off command's ``equiv`` and ``rtl`` checks
 also compare the top's ECO netlist with its synthesized netlist and its RTL.
+Note that a fault planted in a copy of the top's netlist (an AND gate on
+``result_data[0]``'s path made an OR) failed the proof only as no answer
+(exit 2) when its 1,800 s budget ran out, and not with a counterexample,
+so a real difference at the top costs the whole budget before it shows.
 
 Sign-off
 --------

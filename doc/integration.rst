@@ -316,6 +316,14 @@ your grid; each instance's drop is within its own shares above.
 ECO revision
 ------------
 
-The views above are those of the base revision. The hold and transition
-ECO revision, which the *Axinite-ME specification* describes under "ECO",
-is made on the routed databases of both levels and gets views of its own.
+The hold and transition ECO revision, which the *Axinite-ME specification*
+describes under "ECO", is made on the routed databases of both levels.
+``make views`` writes its views into ``build/views/top_eco/`` and
+``build/views/lane_eco/``, under the same file names as the base's. Its
+pins, outline, clock trees and memories are those of the base, so the
+abstracts are the same and the base's floorplan and power connections
+serve both revisions. The revision's constraints carry 10 ps of hold
+uncertainty and a 120 ps limit on data nets, and its timing views were
+written from them, each corner in a session of its own, with the lanes'
+ECO views inside. Use the base's views for the first samples and the ECO
+revision's for the production stepping.

@@ -291,6 +291,26 @@ and area the standard-cell area with taps, memories excluded.
      -
      - 3,956
      - 828c32b
+   * - ``top_eco6_2``
+     - top
+     - ECO, sign-off, SIGNOFF PASS
+     - +55.6 (flat +16.2)
+     - 0
+     - +6.4
+     -
+     - 0
+     - 3,959.5
+     - 58525c9, a2992bb
+   * - ``release_1``
+     - both
+     - base and ECO, release, SIGNOFF PASS x4
+     - +34.4, +56.5; ECO +34.4, +55.6
+     - 0
+     - +9.6, +9.3; ECO +8.8, +6.4
+     -
+     - 0
+     - 3,976.5, 3,918.8; ECO 4,023.5, 3,959.5
+     - 081e89d, clean clone
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -299,9 +319,14 @@ Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``top_signoff_1.rst``, ``top_signoff_2.rst``, ``lane_signoff_2.rst`` with
 ``lane_signoff_2_report.txt``, ``lane_drc_seeds.rst``, ``top_signoff_3.rst``
 (``top_signoff_3`` and ``top_signoff_4``, with ``top_signoff_4_report.txt``),
-``flat_timing_1.rst``, ``clean_rebuild_1.rst``, ``bench_1.rst``, ``mutants_top_1.rst`` and
-``mutants_2.rst``; at width 6, ``width6_layout_1.rst`` (``lane6_place_1`` to ``top6_route_4``) and ``width6_signoff_1.rst`` with ``lane6_signoff_1_report.txt`` and ``top6_signoff_1_report.txt``, and ``clean_rebuild_2.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
-``mutants_2.rst``, and ``eco6_1.rst`` (``lane_eco6_1`` and ``top_eco6_1``). ``lane_synth_1`` is the RTL's first synthesis, with its
+``flat_timing_1.rst``, ``clean_rebuild_1.rst``, ``bench_1.rst``,
+``mutants_top_1.rst`` and ``mutants_2.rst``. At width 6:
+``width6_layout_1.rst`` (``lane6_place_1`` to ``top6_route_4``),
+``width6_signoff_1.rst`` with ``lane6_signoff_1_report.txt`` and
+``top6_signoff_1_report.txt``, ``clean_rebuild_2.rst``, ``eco6_1.rst``
+(``lane_eco6_1`` and ``top_eco6_1``), ``eco6_2.rst`` (``top_eco6_2``, with
+``top_eco6_2_report.txt``), ``satd_proof_1.rst`` and ``release_1.rst``
+with ``eco_summary_1.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
 own constraints and no scan: 13,024 cells against the planned 26,000, which
 the specification corrects. ``signoff.csv`` holds the figures that
 sign-off's record check compares.
