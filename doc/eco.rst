@@ -230,6 +230,8 @@ Results on the width-6 base
 The lane's figures are from the run recorded as ``eco6_1``, the top's from
 its third attempt, ``eco6_2``, with the output margin and the upsizing of
 slew drivers. Slack and slew are in ps, at the slow corner unless stated.
+The clean-checkout ``make release`` of release 1.0 (``release_1``) gave
+every figure below again, to the digit.
 
 .. list-table::
    :header-rows: 1
