@@ -32,3 +32,8 @@ uncertainty_ns = [0.005, 0.025]
 
 [power]
 macro_mw.fakeram_256x128 = 5.0
+
+# die area of the outline frozen with the RTL (194.4 x 97.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 18900

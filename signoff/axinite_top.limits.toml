@@ -85,3 +85,8 @@ max = 2400
 [[goal]]
 figure = "bench_cost_return_cycles"
 max = 30
+
+# die area of the outline frozen with the RTL (461.862 x 217.35 um)
+[[goal]]
+figure = "die_area_um2"
+max = 100390
