@@ -7,6 +7,31 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE
 
+# Speed grade: 1188 (1,188 MHz, the default) or 1250 (1,250 MHz). The
+# default grade builds in build/ as it always has; another grade builds in
+# build/GRADE/ and signs off with its own configurations. The constraints
+# read the grade from SPEED_GRADE.
+GRADE ?= 1188
+GRADES = 1188 1250
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+export SPEED_GRADE = $(GRADE)
+ifeq ($(GRADE),1188)
+BUILD = build
+GRADE_SUFFIX =
+else
+BUILD = build/$(GRADE)
+GRADE_SUFFIX = _$(GRADE)
+endif
+
+# Real path of the grade's build folder, for the tools that refuse a link
+BUILD_REAL = $(shell readlink -m $(BUILD))
+
+# Sign-off configurations of the grade
+LANE_CONFIG = signoff/axinite_lane$(GRADE_SUFFIX).toml
+TOP_CONFIG = signoff/axinite_top$(GRADE_SUFFIX).toml
+
 # Sources
 PACKAGE_RTL = rtl/axinite_pkg.sv
 COMMON_RTL = rtl/common/clock_gate.sv rtl/common/reset_sync.sv rtl/common/sync_cell.sv rtl/common/window_ram.sv
@@ -26,7 +51,7 @@ endef
 # Lane partition
 # ---------------------------------------------------------------------------
 
-LANE = build/lane
+LANE = $(BUILD)/lane
 LANE_SETTINGS = flow/lane
 LANE_FLOW_HOME = $(LANE)/flow
 LANE_RESULTS = $(LANE_FLOW_HOME)/results/asap7/axinite_lane/base
@@ -63,7 +88,7 @@ lane: lane-place lane-check-floorplan
 # Synthesis
 lane-synth: $(LANE)/synth.v
 
-$(eval $(call input_sum,$(LANE)/sums/synth.sum,$(LANE_RTL) $(SYNTHESIS_SCRIPT) $(LANE_SDC) tools/tools.mk,$(THREADS)))
+$(eval $(call input_sum,$(LANE)/sums/synth.sum,$(LANE_RTL) $(SYNTHESIS_SCRIPT) $(LANE_SDC) tools/tools.mk,$(THREADS) GRADE=$(GRADE)))
 
 $(LANE)/synth.v: $(LANE)/sums/synth.sum
 	@echo "Synthesizing the lane"
@@ -305,11 +330,11 @@ lane-check-placed: $(LANE_CHECK_DATABASE)
 # RTL. It runs where the build link points, since the checker refuses a
 # path through a link.
 lane-equivalence: $(LANE)/place.odb
-	$(call equivalence_proof,axinite_lane,core_clk,$(LANE)/place.odb,$(realpath build)/lane/equivalence,$(LANE_RTL))
+	$(call equivalence_proof,axinite_lane,core_clk,$(LANE)/place.odb,$(BUILD_REAL)/lane/equivalence,$(LANE_RTL))
 
 # Early sign-off of the lane's constraints and taps on its placement
 lane-early: $(LANE)/place.odb
-	signoff run signoff/axinite_lane.toml --early $(LANE)/place.def --out $(LANE)/early
+	signoff run $(LANE_CONFIG) --early $(LANE)/place.def --out $(LANE)/early
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -322,9 +347,9 @@ ci: ci-function ci-lane ci-top
 
 ci-function:
 	@echo "Sign-off function checks of the lane"
-	signoff run signoff/axinite_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/axinite_lane
+	signoff run $(LANE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/axinite_lane
 	@echo "Sign-off function checks of the top"
-	signoff run signoff/axinite_top.toml --only lock,design,bench,coverage,mutants --out build/ci/axinite_top
+	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/axinite_top
 
 ci-lane: lane-place lane-check-floorplan lane-equivalence lane-early
 
@@ -333,7 +358,7 @@ ci-top: top-place top-early
 # Early sign-off of the top's constraints and taps on its placement
 .PHONY: top-early
 top-early: $(TOP)/place.odb
-	signoff run signoff/axinite_top.toml --early $(TOP)/place.def --out $(TOP)/early
+	signoff run $(TOP_CONFIG) --early $(TOP)/place.def --out $(TOP)/early
 
 # ---------------------------------------------------------------------------
 # Pictures for the documents
@@ -342,10 +367,10 @@ top-early: $(TOP)/place.odb
 # Scale the layout pictures of the last runs into doc/images
 .PHONY: doc-images
 doc-images: $(TOP)/place.png $(LANE)/place.png $(TOP)/final.png $(LANE)/final.png
-	convert $(TOP)/place.png -resize 1000x doc/images/top_place.png
-	convert $(LANE)/place.png -resize 1000x doc/images/lane_place.png
-	convert $(TOP)/final.png -resize 1000x doc/images/top_route.png
-	convert $(LANE)/final.png -resize 1000x doc/images/lane_route.png
+	convert $(TOP)/place.png -resize 1000x doc/images/top_place$(GRADE_SUFFIX).png
+	convert $(LANE)/place.png -resize 1000x doc/images/lane_place$(GRADE_SUFFIX).png
+	convert $(TOP)/final.png -resize 1000x doc/images/top_route$(GRADE_SUFFIX).png
+	convert $(LANE)/final.png -resize 1000x doc/images/lane_route$(GRADE_SUFFIX).png
 
 # ---------------------------------------------------------------------------
 # Own checks
@@ -355,7 +380,7 @@ doc-images: $(TOP)/place.png $(LANE)/place.png $(TOP)/final.png $(LANE)/final.pn
 # of both levels. Each file is a variable, so that a check can be run on
 # another database or netlist of the level, and a missing file fails the
 # check. Each check runs every level and fails if any level fails.
-CHECKS = build/checks
+CHECKS = $(BUILD)/checks
 CHECK_THREADS = 4
 CHECK_TIME_LIMIT = 1800
 # Largest file that a simulation may write, in KiB: a run that writes more
@@ -630,23 +655,44 @@ $(eval $(call flat_timing_level,top,TOP))
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Every level from the sources to GDS, the sign-off command on each, lane
-# first since the top's levels check reads the lane's verdict, and then the
-# project's own checks. Each run takes many minutes and most of the memory,
-# so they run one after the other. make release is the same run with the
-# command's release bars, which allow nothing open.
+# Every level of the grade from the sources to GDS, the sign-off command on
+# each, lane first since the top's levels check reads the lane's verdict,
+# then the project's own checks and the equivalence proofs of the final
+# netlists. Within a grade they run one after the other. make release runs
+# every grade with the command's release bars, which allow nothing open.
 .PHONY: signoff signoff-lane signoff-top release
-signoff: signoff-lane signoff-top checks
+signoff: signoff-lane signoff-top checks equivalence
 
+# The release signs off both grades side by side, each in its own make:
+# the default's base and ECO revisions, and the 1,250 MHz grade's base
 SIGNOFF_FLAGS =
+SIGNOFF_THREADS = 6
+RELEASE_GRADES = $(addprefix release-,$(GRADES))
+.PHONY: $(RELEASE_GRADES)
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory -j $(words $(GRADES)) $(RELEASE_GRADES)
+
+$(RELEASE_GRADES): release-%:
+	$(MAKE) --no-print-directory -j 1 signoff SIGNOFF_FLAGS=--release GRADE=$*
 
 signoff-lane: lane-gds lane-views lane-clock-slew
-	signoff run signoff/axinite_lane.toml $(SIGNOFF_FLAGS) --out build/signoff/axinite_lane
+	signoff run $(LANE_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/axinite_lane$(GRADE_SUFFIX)
 
 signoff-top: top-gds top-clock-slew signoff-lane
-	signoff run signoff/axinite_top.toml $(SIGNOFF_FLAGS) --out build/signoff/axinite_top
+	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/axinite_top$(GRADE_SUFFIX)
+
+# Equivalence of each level's final netlist to the RTL, the top with its
+# lanes and memories as blocks known by their views
+.PHONY: equivalence equivalence-lane equivalence-top
+equivalence: equivalence-lane equivalence-top
+
+equivalence-lane: $(LANE)/final.odb
+	$(call equivalence_proof,axinite_lane,core_clk,$(LANE)/final.odb,$(BUILD_REAL)/lane/final_equivalence,$(LANE_RTL))
+
+equivalence-top: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_LIBERTY) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
+equivalence-top: $(TOP)/final.odb
+	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP)/final.odb,$(BUILD_REAL)/top/final_equivalence,$(TOP_RTL))
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -687,7 +733,7 @@ $(TOP_LEF) $(TOP_LIBERTY_VIEWS) &: $(TOP_VIEWS)/sums/top_views.sum | $(TOP)/fina
 # GDS, abstract LEF, Liberty of each corner, netlist, SPEF and the
 # constraints written with the final database. The ECO revision's views
 # are added to the same target after the ECO stages.
-VIEWS = build/views
+VIEWS = $(BUILD)/views
 VIEW_LEVELS = lane top
 VIEW_SOURCE_lane = $(LANE)
 VIEW_SOURCE_top = $(TOP)
@@ -714,6 +760,9 @@ views: $(VIEW_FILES)
 # ===========================================================================
 # Hold and transition ECO
 # ===========================================================================
+
+# The ECO revision is built for the default grade alone
+ifeq ($(GRADE),1188)
 
 # The ECO revision starts from each level's final database and extracted
 # wires as the base flow leaves them, so the base is built first and its
@@ -1085,3 +1134,5 @@ eco-summary: eco-summary-slew-lane eco-summary-slew-top
 
 $(eval $(call data_slew_level,eco-summary-slew-lane,lane,LANE,$(LANE),,$(LANE_SDC:.sdc=),$(BASE_SLEW_LIMIT),$(ECO_SUMMARY)/base_slew))
 $(eval $(call data_slew_level,eco-summary-slew-top,top,TOP,$(TOP),$$(LANE_VIEWS)/axinite_lane_$$(corner).lib,$(TOP_SDC:.sdc=),$(BASE_SLEW_LIMIT),$(ECO_SUMMARY)/base_slew))
+
+endif

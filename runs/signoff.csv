@@ -13,6 +13,20 @@ axinite_lane,setup_slack_ns,0.034381
 axinite_lane,synth_cells,20632
 axinite_lane,timed_endpoints,18204
 axinite_lane,wire_length_um,198602
+axinite_lane_1250,bench_cost_return_cycles,28
+axinite_lane_1250,bench_cu_cycles,1536
+axinite_lane_1250,cell_area_um2,4116.09
+axinite_lane_1250,core_area_um2,18581.9
+axinite_lane_1250,die_area_um2,18895.7
+axinite_lane_1250,excepted_endpoints,0
+axinite_lane_1250,exceptions,4
+axinite_lane_1250,hold_slack_ns,0.009532
+axinite_lane_1250,period_ns,0.8
+axinite_lane_1250,power_mw,43.8848
+axinite_lane_1250,setup_slack_ns,0.023312
+axinite_lane_1250,synth_cells,21481
+axinite_lane_1250,timed_endpoints,18204
+axinite_lane_1250,wire_length_um,196411
 axinite_lane_eco,bench_cost_return_cycles,28
 axinite_lane_eco,bench_cu_cycles,1536
 axinite_lane_eco,cell_area_um2,4023.45

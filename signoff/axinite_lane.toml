@@ -9,15 +9,33 @@ gds = "build/lane/final.gds"
 # Port budgets of the lane, derived in the lane's constraints from the top's
 # floorplan: best_cost comes straight from a copy register beside the pins,
 # the other inputs from a spine stage up to about 300 um away, and every
-# output is a register inside the lane.
+# output is a register inside the lane. They bind in the functional mode;
+# scan shift, at 10 ns, keeps the same budgets on the same pins.
 [[timing.port]]
 name = "best_cost*"
+modes = ["func"]
 input_ns = [0.025, 0.14]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.025, 0.32]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "best_cost*"
+modes = ["shift"]
+input_ns = [0.025, 0.14]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
 input_ns = [0.025, 0.32]
 output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_L"
@@ -35,10 +53,12 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/lane_func.sdc"]
+vars = { SPEED_GRADE = "1188" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/lane_shift.sdc"]
+vars = { SPEED_GRADE = "1188" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -94,10 +94,12 @@ lib = { slow = "build/lane/views/axinite_lane_slow.lib", fast = "build/lane/view
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/top_func.sdc"]
+vars = { SPEED_GRADE = "1188" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/top_shift.sdc"]
+vars = { SPEED_GRADE = "1188" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -104,10 +104,12 @@ lib = { slow = "build/lane_eco/views/axinite_lane_slow.lib", fast = "build/lane_
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/top_eco_func.sdc"]
+vars = { SPEED_GRADE = "1188" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/top_eco_shift.sdc"]
+vars = { SPEED_GRADE = "1188" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

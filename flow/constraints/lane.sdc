@@ -3,8 +3,16 @@
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. The
 # sign-off mode files set core_clock_period before they source this file, and
 # the flow reads it as it stands, with the test controls left free.
+
+# Speed grade, 1188 (the default) or 1250 MHz, from SPEED_GRADE in the
+# environment, which the Makefile and the grade's sign-off modes set
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+} else {
+  set speed_grade 1188
+}
 if {![info exists core_clock_period]} {
-  set core_clock_period 841.75
+  set core_clock_period [dict get {1188 841.75 1250 800.0} $speed_grade]
 }
 
 # core_clk
@@ -33,6 +41,12 @@ set_load 10 [all_outputs]
 # Budgets count from the mean clock arrival at the lane's registers
 source /opt/signoff/sdc.tcl
 set lane_clock [at_mean_arrival core_clk]
+
+# The budgets below are times outside the lane, set by the top's floorplan
+# and its cells, and not by the period, so both grades take the same
+# figures. At 800 ps they leave the lane 455 ps from a spine input to its
+# register, 635 ps from best_cost to the abort flop and 475 ps from a
+# register to an output.
 
 # Spine inputs. A spine register of the lane pair (70 ps clock to output at
 # SS) drives up to 300 um of repeated wire (estimated at 0.7 ps/um at SS,

@@ -3,8 +3,16 @@
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. The
 # sign-off mode files set the periods before they source this file, and the
 # flow reads it as it stands, with the test controls left free.
+
+# Speed grade, 1188 (the default) or 1250 MHz, from SPEED_GRADE in the
+# environment, which the Makefile and the grade's sign-off modes set
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+} else {
+  set speed_grade 1188
+}
 if {![info exists core_clock_period]} {
-  set core_clock_period 841.75
+  set core_clock_period [dict get {1188 841.75 1250 800.0} $speed_grade]
 }
 if {![info exists ref_clock_period]} {
   set ref_clock_period 1250.0
@@ -43,22 +51,31 @@ source /opt/signoff/sdc.tcl
 set core_budget [at_mean_arrival core_clk]
 set ref_budget [at_mean_arrival ref_clk]
 
+# Functional stream budgets of each grade, scaled with the period
+set stream_budgets [dict get {
+  1188 {candidate 300 original 340 result 380}
+  1250 {candidate 285 original 323 result 361}
+} $speed_grade]
+set candidate_budget [dict get $stream_budgets candidate]
+set original_budget [dict get $stream_budgets original]
+set result_budget [dict get $stream_budgets result]
+
 # Candidate stream, west edge
-set_input_delay {*}$core_budget -max 300 [get_ports {candidate_valid candidate_data[*]}]
+set_input_delay {*}$core_budget -max $candidate_budget [get_ports {candidate_valid candidate_data[*]}]
 set_input_delay {*}$core_budget -min 0 [get_ports {candidate_valid candidate_data[*]}]
-set_output_delay {*}$core_budget -max 300 [get_ports candidate_ready]
+set_output_delay {*}$core_budget -max $candidate_budget [get_ports candidate_ready]
 set_output_delay {*}$core_budget -min 0 [get_ports candidate_ready]
 
 # Original stream, south edge
-set_input_delay {*}$core_budget -max 340 [get_ports {original_valid original_data[*]}]
+set_input_delay {*}$core_budget -max $original_budget [get_ports {original_valid original_data[*]}]
 set_input_delay {*}$core_budget -min 0 [get_ports {original_valid original_data[*]}]
-set_output_delay {*}$core_budget -max 340 [get_ports original_ready]
+set_output_delay {*}$core_budget -max $original_budget [get_ports original_ready]
 set_output_delay {*}$core_budget -min 0 [get_ports original_ready]
 
 # Result stream, west edge
-set_input_delay {*}$core_budget -max 380 [get_ports result_ready]
+set_input_delay {*}$core_budget -max $result_budget [get_ports result_ready]
 set_input_delay {*}$core_budget -min 0 [get_ports result_ready]
-set_output_delay {*}$core_budget -max 380 [get_ports {result_valid result_data[*]}]
+set_output_delay {*}$core_budget -max $result_budget [get_ports {result_valid result_data[*]}]
 set_output_delay {*}$core_budget -min 0 [get_ports {result_valid result_data[*]}]
 
 # Reference stream, north edge, against ref_clk

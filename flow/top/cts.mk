@@ -9,7 +9,14 @@
 export TOP_MEMORY_COUNT = 2
 export TOP_MEMORY_CLOCK_LEAD = 60
 export TOP_MEMORY_CLOCK_REACH = 150
+# At the 1,250 MHz grade, with the result buffer's strip beside it, the
+# eight nets nearest the aim for the candidate memory all arrived within
+# 27 ps of it, too late once the wire to the pin was added, so 20 are tried
+ifeq ($(SPEED_GRADE),1250)
+export TOP_MEMORY_CLOCK_TRIES = 20
+else
 export TOP_MEMORY_CLOCK_TRIES = 8
+endif
 export TOP_MEMORY_CLOCK_STAGES = 4
 export TOP_MEMORY_CLOCK_SLEW = 70
 export TOP_MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L

@@ -60,6 +60,15 @@ export TOP_MEMORY_M5_PITCH = 2.7
 export TOP_SPINE_REGION_MARGIN = 2.0
 export TOP_SPINE_REGION_DENSITY = 0.5
 
+# Result buffer strip along the west edge, at the 1,250 MHz grade alone:
+# its width, and how far past the result pins it reaches
+ifeq ($(SPEED_GRADE),1250)
+export TOP_RESULT_REGION_WIDTH = 8
+else
+export TOP_RESULT_REGION_WIDTH = 0
+endif
+export TOP_RESULT_REGION_MARGIN = 5
+
 # Pins: north and south on M5, west on M4
 export TOP_PIN_LAYER_VERTICAL = M5
 export TOP_PIN_LAYER_HORIZONTAL = M4

@@ -23,3 +23,4 @@ if {$removed != [llength $lane_boxes]} {
 
 source $::env(TOP_SETTINGS)/pins.tcl
 source $::env(TOP_SETTINGS)/spine.tcl
+source $::env(TOP_SETTINGS)/result_region.tcl

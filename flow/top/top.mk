@@ -8,7 +8,7 @@
 # Top level
 # ---------------------------------------------------------------------------
 
-TOP = build/top
+TOP = $(BUILD)/top
 TOP_SETTINGS = flow/top
 TOP_FLOW_HOME = $(TOP)/flow
 TOP_RESULTS = $(TOP_FLOW_HOME)/results/asap7/axinite_top/base
@@ -22,11 +22,18 @@ TOP_COMMON_SETTINGS = $(TOP_SETTINGS)/config.mk $(TOP_SETTINGS)/outline.py tools
   tools/router_settings_top.tcl \
   $(LANE_LEF) $(LANE_LIBERTY_VIEWS)
 
+# The grade's lane views, which flow/top/config.mk names for the default
+TOP_LANE_VIEW_SETTINGS = TOP_LANE_LEF=$(CURDIR)/$(LANE_LEF) \
+  TOP_LANE_LIBERTY_SLOW=$(CURDIR)/$(LANE_VIEWS)/axinite_lane_slow.lib \
+  TOP_LANE_LIBERTY_FAST=$(CURDIR)/$(LANE_VIEWS)/axinite_lane_fast.lib \
+  TOP_LANE_LIBERTY_TYPICAL=$(CURDIR)/$(LANE_VIEWS)/axinite_lane_typical.lib
+
 # Run one or more steps of the open flow on the top
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_SETTINGS)/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_FLOW_HOME) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth.v \
+  $(TOP_LANE_VIEW_SETTINGS) \
   $(PLACE_ROUTE_SETTINGS)
 
 # Put a saved database back where the open flow reads it, so that a stage
@@ -49,7 +56,7 @@ endef
 # Synthesis, with the lanes as blocks known by their views
 top-synth: $(TOP)/synth.v
 
-$(eval $(call input_sum,$(TOP)/sums/synth.sum,$(TOP_RTL) $(TOP_SYNTHESIS_SCRIPT) $(TOP_SDC) $(LANE_LIBERTY) $(LANE_LEF) tools/tools.mk,$(THREADS)))
+$(eval $(call input_sum,$(TOP)/sums/synth.sum,$(TOP_RTL) $(TOP_SYNTHESIS_SCRIPT) $(TOP_SDC) $(LANE_LIBERTY) $(LANE_LEF) tools/tools.mk,$(THREADS) GRADE=$(GRADE)))
 
 $(TOP)/synth.v: $(TOP)/sums/synth.sum
 	@echo "Synthesizing the top"
@@ -61,7 +68,8 @@ $(TOP)/synth.v: $(TOP)/sums/synth.sum
 # spine regions
 TOP_FLOORPLAN_INPUTS = $(TOP)/synth.v $(TOP_SDC) $(TOP_COMMON_SETTINGS) $(TOP_SETTINGS)/floorplan.mk \
   $(LANE_SETTINGS)/scan_swap.tcl $(TOP_SETTINGS)/macro_place.tcl $(TOP_SETTINGS)/pdn.tcl \
-  $(TOP_SETTINGS)/floorplan_finish.tcl $(TOP_SETTINGS)/pins.tcl $(TOP_SETTINGS)/spine.tcl
+  $(TOP_SETTINGS)/floorplan_finish.tcl $(TOP_SETTINGS)/pins.tcl $(TOP_SETTINGS)/spine.tcl \
+  $(TOP_SETTINGS)/result_region.tcl
 
 top-floorplan: $(TOP)/floorplan.odb
 
