@@ -327,3 +327,36 @@ uncertainty and a 120 ps limit on data nets, and its timing views were
 written from them, each corner in a session of its own, with the lanes'
 ECO views inside. Use the base's views for the first samples and the ECO
 revision's for the production stepping.
+
+1,250 MHz speed grade
+---------------------
+
+A faster grade of the same RTL runs ``core_clk`` at 800.0 ps (1,250 MHz),
+with the same outline, pins, power connections, corners, uncertainties and
+slew limits; ``ref_clk`` and its 620 ps budgets stay as they are. It is
+built with ``make GRADE=1250 ...``, into ``build/1250/``, and ``make
+GRADE=1250 views`` writes its views into ``build/1250/views/top/`` and
+``build/1250/views/lane/`` under the same file names as the 1,188 MHz
+grade's. The functional stream budgets scale with the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+   * - ``candidate_valid``, ``candidate_data[127:0]``, ``candidate_ready``
+     - 285
+     - 285
+   * - ``result_ready``, ``result_valid``, ``result_data[63:0]``
+     - 361
+     - 361
+   * - ``original_valid``, ``original_data[159:0]``, ``original_ready``
+     - 323
+     - 323
+
+The test ports keep 300 ps, and the resets are bounded by one period,
+800.0 ps. Inside the top, the result buffer and its port drivers stand in
+an 8 um strip along the west edge beside the result pins. The grade has
+no hold and transition ECO revision.

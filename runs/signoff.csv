@@ -57,6 +57,21 @@ axinite_top,setup_slack_ns,0.056546
 axinite_top,synth_cells,17145
 axinite_top,timed_endpoints,27030
 axinite_top,wire_length_um,313079
+axinite_top_1250,bench_cost_return_cycles,28
+axinite_top_1250,bench_cu_cycles,1536
+axinite_top_1250,cell_area_um2,4248.2
+axinite_top_1250,core_area_um2,99653.3
+axinite_top_1250,die_area_um2,100386
+axinite_top_1250,excepted_endpoints,2002
+axinite_top_1250,exceptions,10
+axinite_top_1250,hold_slack_ns,0.009877
+axinite_top_1250,max_delays_ns,10.8
+axinite_top_1250,period_ns,0.8
+axinite_top_1250,power_mw,209.651
+axinite_top_1250,setup_slack_ns,0.026532
+axinite_top_1250,synth_cells,16978
+axinite_top_1250,timed_endpoints,27030
+axinite_top_1250,wire_length_um,351295
 axinite_top_eco,bench_cost_return_cycles,28
 axinite_top_eco,bench_cu_cycles,1536
 axinite_top_eco,cell_area_um2,3959.48

@@ -62,14 +62,24 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
 
-# Output ports: the worst ends, and the worst path with its clock paths
-# laid out, from the clock port to the launching register and to the
-# register that the budget counts from
+# Output ports: the worst ends, and for each port or bus the worst path
+# with its clock paths laid out, from the clock port to the launching
+# register and to the register that the budget counts from
 set out [open $report a]
 puts $out "\nWorst setup ends at the output ports"
 close $out
 report_checks -path_delay max -to [all_outputs] -group_path_count $paths -format end -digits 1 >> $report
-report_checks -path_delay max -to [all_outputs] -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+set buses {}
+foreach port [all_outputs] {
+  dict set buses [regsub {\[\d+\]$} [get_full_name $port] {}] 1
+}
+foreach bus [lsort [dict keys $buses]] {
+  set out [open $report a]
+  puts $out "\nWorst setup path to $bus"
+  close $out
+  report_checks -path_delay max -to [get_ports -quiet [list $bus ${bus}\[*\]]] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+}
 
 puts [format "%s, mode %s, corner %s: setup WNS %.1f ps, hold WNS %.1f ps; paths in %s" \
   $top $mode $corner $setup $hold $report]
