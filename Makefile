@@ -694,6 +694,31 @@ equivalence-top: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_LIBERTY) \
 equivalence-top: $(TOP)/final.odb
 	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP)/final.odb,$(BUILD_REAL)/top/final_equivalence,$(TOP_RTL))
 
+# Faults planted in copies of the top's proof, each of which must end in a
+# counterexample
+.PHONY: equivalence-top-faults
+equivalence: equivalence-top-faults
+equivalence-top-faults: equivalence-top
+	$(call equivalence_faults,$(BUILD_REAL)/top/final_equivalence)
+
+# The top in two steps as well: its synthesized netlist against the RTL,
+# from the resets, and its final netlist against the synthesized one,
+# register by register, which decides a fault however late it shows; the
+# planted faults of the second step include such late ones
+.PHONY: equivalence-top-synthesis equivalence-top-netlists equivalence-top-netlists-faults
+equivalence: equivalence-top-synthesis equivalence-top-netlists equivalence-top-netlists-faults
+
+equivalence-top-synthesis equivalence-top-netlists: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_LIBERTY) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
+equivalence-top-synthesis: $(TOP)/synth.v
+	$(call equivalence_synthesis,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(BUILD_REAL)/top/synth_equivalence,$(TOP_RTL))
+
+equivalence-top-netlists: $(TOP)/synth.v $(TOP)/final.odb
+	$(call equivalence_netlists,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(TOP)/final.odb,$(BUILD_REAL)/top/final_netlists)
+
+equivalence-top-netlists-faults: equivalence-top-netlists
+	$(call equivalence_faults,$(BUILD_REAL)/top/final_netlists,$(EQUIVALENCE_NETLIST_FAULTS))
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
@@ -1094,6 +1119,28 @@ eco-equivalence-top: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_ECO_VIEWS)/axini
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
 eco-equivalence-top: $(TOP_ECO)/final.odb
 	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP_ECO)/final.odb,$(realpath build)/top_eco/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+
+# The same planted faults in copies of the ECO top's proof
+.PHONY: eco-equivalence-top-faults
+eco-equivalence: eco-equivalence-top-faults
+eco-equivalence-top-faults: eco-equivalence-top
+	$(call equivalence_faults,$(realpath build)/top_eco/equivalence)
+
+# The ECO top in two steps, against the synthesized netlist that the base
+# and the ECO were built from
+.PHONY: eco-equivalence-top-synthesis eco-equivalence-top-netlists eco-equivalence-top-netlists-faults
+eco-equivalence: eco-equivalence-top-synthesis eco-equivalence-top-netlists eco-equivalence-top-netlists-faults
+
+eco-equivalence-top-synthesis eco-equivalence-top-netlists: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_ECO_VIEWS)/axinite_lane_slow.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
+eco-equivalence-top-synthesis: $(TOP)/synth.v
+	$(call equivalence_synthesis,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(realpath build)/top_eco/synth_equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+
+eco-equivalence-top-netlists: $(TOP)/synth.v $(TOP_ECO)/final.odb
+	$(call equivalence_netlists,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(TOP_ECO)/final.odb,$(realpath build)/top_eco/final_netlists)
+
+eco-equivalence-top-netlists-faults: eco-equivalence-top-netlists
+	$(call equivalence_faults,$(realpath build)/top_eco/final_netlists,$(EQUIVALENCE_NETLIST_FAULTS))
 
 # ---------------------------------------------------------------------------
 # ECO sign-off

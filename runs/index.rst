@@ -311,6 +311,26 @@ and area the standard-cell area with taps, memories excluded.
      - 0
      - 3,976.5, 3,918.8; ECO 4,023.5, 3,959.5
      - 081e89d, clean clone
+   * - ``top1250_a``
+     - top
+     - 1,250 MHz, routed, own and flat timing
+     - -60.2 (flat -44.8)
+     -
+     - +9.9 (flat)
+     -
+     -
+     -
+     - e8037ca with the strip off
+   * - ``grade1250_1``
+     - both
+     - 1,250 MHz, sign-off, SIGNOFF PASS x2
+     - +23.3, +26.5 (flat +9.6)
+     - 0
+     - +9.5, +9.9 (flat +8.8)
+     -
+     - 0
+     - 4,116.1, 4,248.2
+     - e8037ca
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -326,7 +346,8 @@ Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``top6_signoff_1_report.txt``, ``clean_rebuild_2.rst``, ``eco6_1.rst``
 (``lane_eco6_1`` and ``top_eco6_1``), ``eco6_2.rst`` (``top_eco6_2``, with
 ``top_eco6_2_report.txt``), ``satd_proof_1.rst`` and ``release_1.rst``
-with ``eco_summary_1.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
+with ``eco_summary_1.rst``. At 1,250 MHz: ``grade1250_1.rst``
+(``top1250_a`` and ``grade1250_1``, with ``grade1250_signoff_1_report.txt``). ``lane_synth_1`` is the RTL's first synthesis, with its
 own constraints and no scan: 13,024 cells against the planned 26,000, which
 the specification corrects. ``signoff.csv`` holds the figures that
 sign-off's record check compares.
