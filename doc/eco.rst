@@ -194,7 +194,9 @@ Each runs every level and fails if any level fails or cannot run.
        netlist and parasitics, in both modes at the slow and fast corners
    * - ``eco-equivalence``
      - equivalence of each level's ECO netlist to the RTL under
-       ``ECO_RTL_ROOT``, the top with its lanes and memories as blocks
+       ``ECO_RTL_ROOT``, the top with its lanes and memories as blocks,
+       also in two steps through its synthesized netlist, with planted
+       faults that must each end in a counterexample
 
 The top is proved in the functional mode from its two resets, held
 together, with registers that no reset sets given their start value after
@@ -203,10 +205,14 @@ clocks and resets are not looked for in that proof, and are left to the
 sign-off command's crossings check. Without these settings the top's proof
 ended with no answer. The sign-off command's ``equiv`` and ``rtl`` checks
 also compare the top's ECO netlist with its synthesized netlist and its RTL.
-Note that a fault planted in a copy of the top's netlist (an AND gate on
-``result_data[0]``'s path made an OR) failed the proof only as no answer
-(exit 2) when its 1,800 s budget ran out, and not with a counterexample,
-so a real difference at the top costs the whole budget before it shows.
+A fault planted in a copy of the top's netlist (an AND gate on
+``result_data[0]``'s path made an OR) failed that proof only as no answer
+(exit 2) when its 1,800 s budget ran out, since it first shows a whole CU
+after the resets. The ECO top is therefore also proved in two steps, its
+synthesized netlist against the RTL and its final netlist against the
+synthesized one, register by register; the second step gives that fault a
+counterexample in about 1 s, and ``make eco-equivalence`` checks it and six
+other planted faults.
 
 Sign-off
 --------
