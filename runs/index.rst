@@ -331,6 +331,16 @@ and area the standard-cell area with taps, memories excluded.
      - 0
      - 4,116.1, 4,248.2
      - e8037ca
+   * - ``release_2``
+     - both, both grades
+     - release 1.1, SIGNOFF PASS x6
+     - as ``release_1`` and ``grade1250_1``
+     - 0
+     - as ``release_1`` and ``grade1250_1``
+     -
+     - 0
+     - as ``release_1`` and ``grade1250_1``
+     - 157e385, clean clone
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -347,7 +357,8 @@ Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 (``lane_eco6_1`` and ``top_eco6_1``), ``eco6_2.rst`` (``top_eco6_2``, with
 ``top_eco6_2_report.txt``), ``satd_proof_1.rst`` and ``release_1.rst``
 with ``eco_summary_1.rst``. At 1,250 MHz: ``grade1250_1.rst``
-(``top1250_a`` and ``grade1250_1``, with ``grade1250_signoff_1_report.txt``). ``lane_synth_1`` is the RTL's first synthesis, with its
+(``top1250_a`` and ``grade1250_1``, with ``grade1250_signoff_1_report.txt``),
+``equivalence_2.rst`` and ``release_2.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
 own constraints and no scan: 13,024 cells against the planned 26,000, which
 the specification corrects. ``signoff.csv`` holds the figures that
 sign-off's record check compares.
