@@ -31,6 +31,8 @@ BUILD_REAL = $(shell readlink -m $(BUILD))
 # Sign-off configurations of the grade
 LANE_CONFIG = signoff/axinite_lane$(GRADE_SUFFIX).toml
 TOP_CONFIG = signoff/axinite_top$(GRADE_SUFFIX).toml
+LANE_ECO_CONFIG = signoff/axinite_lane$(GRADE_SUFFIX)_eco.toml
+TOP_ECO_CONFIG = signoff/axinite_top$(GRADE_SUFFIX)_eco.toml
 
 # Sources
 PACKAGE_RTL = rtl/axinite_pkg.sv
@@ -663,8 +665,8 @@ $(eval $(call flat_timing_level,top,TOP))
 .PHONY: signoff signoff-lane signoff-top release
 signoff: signoff-lane signoff-top checks equivalence
 
-# The release signs off both grades side by side, each in its own make:
-# the default's base and ECO revisions, and the 1,250 MHz grade's base
+# The release signs off both grades side by side, each in its own make,
+# each with its base and ECO revisions
 SIGNOFF_FLAGS =
 SIGNOFF_THREADS = 6
 RELEASE_GRADES = $(addprefix release-,$(GRADES))
@@ -786,17 +788,16 @@ views: $(VIEW_FILES)
 # Hold and transition ECO
 # ===========================================================================
 
-# The ECO revision is built for the default grade alone
-ifeq ($(GRADE),1188)
-
+# The ECO revision is built at every grade, in the grade's build folder,
+# from that grade's routed base
 # The ECO revision starts from each level's final database and extracted
 # wires as the base flow leaves them, so the base is built first and its
 # sources stay as they are. The scripts in eco/ repair hold against 10 ps
 # of uncertainty and data-net transition against 120 ps on those
 # databases, with the clock trees, memories and pins frozen, and route the
 # change. The flow's own finishing steps then write the DEF, netlist,
-# extracted parasitics and GDS of the revision under build/lane_eco and
-# build/top_eco. ECO_RTL_ROOT names the folder of the RTL that the base
+# extracted parasitics and GDS of the revision under lane_eco and top_eco
+# in the grade's build folder. ECO_RTL_ROOT names the folder of the RTL that the base
 # was built from, for the equivalence proofs.
 ECO_RTL_ROOT ?= .
 ECO_THREADS = 4
@@ -827,13 +828,30 @@ eco_aims = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_
 # ECO sees only through their timing views, and it read the base's result
 # ports 7.3 ps worse than the ECO's own timing did.
 ECO_OUTPUT_MARGIN_top = 10
+
+# Data nets whose routed wire is too slow for any size of their driver.
+# At 1,250 MHz such nets of the top (the spine's fill and original-block
+# buses into the lanes, whose pins allow 78 to 85 ps, and buffer chains
+# across 200 um of the spine) gained a few ps from the largest driver,
+# and repair's own buffers on them, placed by the wire estimate, came out
+# slow again when routed: the rounds kept rerouting the buses and setup at
+# the lanes' fill inputs fell from +11.7 ps to -64.5 ps by the sixth. The
+# top's ECO then splits each such wire with a buffer at the slow load, or
+# halfway when the driver stands more than ECO_SPLIT_REACH um away. The
+# 1,188 MHz revision was signed off with sizing alone, and keeps release
+# 1.0's layout.
+ECO_SLEW_SPLIT_1188 = 0
+ECO_SLEW_SPLIT_1250 = 1
+ECO_SPLIT_REACH = 60
+ECO_TOP_AIMS = ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN_top) ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT_$(GRADE)) \
+  ECO_SPLIT_REACH=$(ECO_SPLIT_REACH)
 ECO_SCRIPTS = eco/eco_steps.tcl
 
 # ---------------------------------------------------------------------------
 # Lane ECO
 # ---------------------------------------------------------------------------
 
-LANE_ECO = build/lane_eco
+LANE_ECO = $(BUILD)/lane_eco
 LANE_ECO_SDC = flow/constraints/lane_eco.sdc
 LANE_ECO_FLOW_HOME = $(LANE_ECO)/flow
 LANE_ECO_RESULTS = $(LANE_ECO_FLOW_HOME)/results/asap7/axinite_lane/eco
@@ -903,7 +921,7 @@ $(LANE_ECO_LEF) $(LANE_ECO_LIBERTY_VIEWS) &: $(LANE_ECO_VIEWS)/sums/lane_views.s
 # Top ECO
 # ---------------------------------------------------------------------------
 
-TOP_ECO = build/top_eco
+TOP_ECO = $(BUILD)/top_eco
 TOP_ECO_SDC = flow/constraints/top_eco.sdc
 TOP_ECO_FLOW_HOME = $(TOP_ECO)/flow
 TOP_ECO_RESULTS = $(TOP_ECO_FLOW_HOME)/results/asap7/axinite_top/eco
@@ -931,7 +949,7 @@ TOP_ECO_INPUTS = $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(TOP_ECO_SDC) $(
 
 top-eco: $(TOP_ECO_FINAL) $(TOP_ECO)/final_crossing.log
 
-$(eval $(call input_sum,$(TOP_ECO)/sums/eco.sum,$(TOP_ECO_INPUTS),$(call eco_aims,top) ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN_top)))
+$(eval $(call input_sum,$(TOP_ECO)/sums/eco.sum,$(TOP_ECO_INPUTS),$(call eco_aims,top) $(ECO_TOP_AIMS)))
 
 # Repair and route on the base, then fill, the final report's extraction,
 # and the GDS with the lane's ECO layout read into its lane cells
@@ -939,7 +957,7 @@ $(TOP_ECO_FINAL) &: $(TOP_ECO)/sums/eco.sum | $(TOP)/final.odb $(LANE_ECO_LEF)
 	@echo "Running the top's ECO"
 	rm -rf $(TOP_ECO_FLOW_HOME)
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_eco.tcl RUN_LOG_NAME_STEM=eco $(call eco_aims,top) ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN_top) \
+	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_eco.tcl RUN_LOG_NAME_STEM=eco $(call eco_aims,top) $(ECO_TOP_AIMS) \
 	  ECO_BASE_DATABASE=$(CURDIR)/$(TOP)/final.odb ECO_BASE_SPEF=$(CURDIR)/$(TOP)/final.spef \
 	  ECO_DATABASE=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run > $(TOP_ECO)/eco.log 2>&1
 	$(TOP_ECO_FLOW) do-finish do-gds > $(TOP_ECO)/final.log 2>&1
@@ -1009,7 +1027,7 @@ views: $(VIEW_FILES)
 # mode and corner, clock slew, flat timing, and equivalence to the RTL.
 # Each check runs every level and fails if any level fails. The checks
 # that the base has too are its own targets, run on the ECO's files.
-ECO_CHECKS = build/eco_checks
+ECO_CHECKS = $(BUILD)/eco_checks
 ECO_CHANGE_LIMIT = 3
 ECO_HOLD_LIMIT = 8
 ECO_SLEW_LIMIT = 120
@@ -1113,18 +1131,18 @@ eco-equivalence: eco-equivalence-lane eco-equivalence-top
 
 .PHONY: eco-equivalence-lane eco-equivalence-top
 eco-equivalence-lane: $(LANE_ECO)/final.odb
-	$(call equivalence_proof,axinite_lane,core_clk,$(LANE_ECO)/final.odb,$(realpath build)/lane_eco/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(LANE_RTL)))
+	$(call equivalence_proof,axinite_lane,core_clk,$(LANE_ECO)/final.odb,$(BUILD_REAL)/lane_eco/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(LANE_RTL)))
 
 eco-equivalence-top: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_ECO_VIEWS)/axinite_lane_slow.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
 eco-equivalence-top: $(TOP_ECO)/final.odb
-	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP_ECO)/final.odb,$(realpath build)/top_eco/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP_ECO)/final.odb,$(BUILD_REAL)/top_eco/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
 
 # The same planted faults in copies of the ECO top's proof
 .PHONY: eco-equivalence-top-faults
 eco-equivalence: eco-equivalence-top-faults
 eco-equivalence-top-faults: eco-equivalence-top
-	$(call equivalence_faults,$(realpath build)/top_eco/equivalence)
+	$(call equivalence_faults,$(BUILD_REAL)/top_eco/equivalence)
 
 # The ECO top in two steps, against the synthesized netlist that the base
 # and the ECO were built from
@@ -1134,13 +1152,13 @@ eco-equivalence: eco-equivalence-top-synthesis eco-equivalence-top-netlists eco-
 eco-equivalence-top-synthesis eco-equivalence-top-netlists: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_ECO_VIEWS)/axinite_lane_slow.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
 eco-equivalence-top-synthesis: $(TOP)/synth.v
-	$(call equivalence_synthesis,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(realpath build)/top_eco/synth_equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+	$(call equivalence_synthesis,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(BUILD_REAL)/top_eco/synth_equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
 
 eco-equivalence-top-netlists: $(TOP)/synth.v $(TOP_ECO)/final.odb
-	$(call equivalence_netlists,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(TOP_ECO)/final.odb,$(realpath build)/top_eco/final_netlists)
+	$(call equivalence_netlists,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(TOP_ECO)/final.odb,$(BUILD_REAL)/top_eco/final_netlists)
 
 eco-equivalence-top-netlists-faults: eco-equivalence-top-netlists
-	$(call equivalence_faults,$(realpath build)/top_eco/final_netlists,$(EQUIVALENCE_NETLIST_FAULTS))
+	$(call equivalence_faults,$(BUILD_REAL)/top_eco/final_netlists,$(EQUIVALENCE_NETLIST_FAULTS))
 
 # ---------------------------------------------------------------------------
 # ECO sign-off
@@ -1153,10 +1171,10 @@ eco-equivalence-top-netlists-faults: eco-equivalence-top-netlists
 signoff-eco: signoff-lane-eco signoff-top-eco eco-checks
 
 signoff-lane-eco: lane-eco lane-eco-views eco-check-clock-slew-lane
-	signoff run signoff/axinite_lane_eco.toml $(SIGNOFF_FLAGS) -j $(ECO_THREADS) --out build/signoff/axinite_lane_eco
+	signoff run $(LANE_ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(ECO_THREADS) --out build/signoff/axinite_lane$(GRADE_SUFFIX)_eco
 
 signoff-top-eco: top-eco eco-check-clock-slew-top signoff-lane-eco
-	signoff run signoff/axinite_top_eco.toml $(SIGNOFF_FLAGS) -j $(ECO_THREADS) --out build/signoff/axinite_top_eco
+	signoff run $(TOP_ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(ECO_THREADS) --out build/signoff/axinite_top$(GRADE_SUFFIX)_eco
 
 signoff: signoff-eco eco-summary
 
@@ -1168,18 +1186,18 @@ signoff: signoff-eco eco-summary
 # for integration: slack from the sign-off reports, and the worst data-net
 # slew, the base's against its own 160 ps. It reads the sign-off results,
 # so it runs after make signoff.
-ECO_SUMMARY = build/eco_summary
+ECO_SUMMARY = $(BUILD)/eco_summary
+ECO_SUMMARY_GRADE_1188 =
+ECO_SUMMARY_GRADE_1250 = 1,250 MHz grade
 BASE_SLEW_LIMIT = 160
 
 .PHONY: eco-summary
 eco-summary: eco-summary-slew-lane eco-summary-slew-top
 	python3 -B flow/checks/eco_summary.py \
-	  --level lane=build/signoff/axinite_lane/report.json,build/signoff/axinite_lane_eco/report.json \
-	  --level top=build/signoff/axinite_top/report.json,build/signoff/axinite_top_eco/report.json \
+	  --level lane=build/signoff/axinite_lane$(GRADE_SUFFIX)/report.json,build/signoff/axinite_lane$(GRADE_SUFFIX)_eco/report.json \
+	  --level top=build/signoff/axinite_top$(GRADE_SUFFIX)/report.json,build/signoff/axinite_top$(GRADE_SUFFIX)_eco/report.json \
 	  --base-slew $(ECO_SUMMARY)/base_slew --eco-slew $(ECO_CHECKS)/data_slew \
-	  --commit $$(git rev-parse --short HEAD) --output $(ECO_SUMMARY)/eco_summary.rst
+	  --commit $$(git rev-parse --short HEAD) --grade "$(ECO_SUMMARY_GRADE_$(GRADE))" --output $(ECO_SUMMARY)/eco_summary.rst
 
 $(eval $(call data_slew_level,eco-summary-slew-lane,lane,LANE,$(LANE),,$(LANE_SDC:.sdc=),$(BASE_SLEW_LIMIT),$(ECO_SUMMARY)/base_slew))
 $(eval $(call data_slew_level,eco-summary-slew-top,top,TOP,$(TOP),$$(LANE_VIEWS)/axinite_lane_$$(corner).lib,$(TOP_SDC:.sdc=),$(BASE_SLEW_LIMIT),$(ECO_SUMMARY)/base_slew))
-
-endif

@@ -8,11 +8,14 @@ source [file join [file dirname [info script]] eco_steps.tcl]
 # the base flow does. The functional outputs on core_clk then get
 # ECO_OUTPUT_MARGIN ps more delay outside the block, since flat timing
 # takes their reference register inside a lane and reads them worse than
-# this session, which sees the lanes only through their timing views.
+# this session, which sees the lanes only through their timing views. The
+# stream budgets are the grade's, as the constraints set them.
 proc eco_read_constraints {output_margin} {
   uplevel #0 {source $::env(TOP_SETTINGS)/tree_constraints.tcl}
   set budget [uplevel #0 {set core_budget}]
-  foreach {ports delay} {candidate_ready 300 original_ready 340 {result_valid result_data[*]} 380} {
+  set streams [uplevel #0 {list candidate_ready $candidate_budget original_ready $original_budget \
+    {result_valid result_data[*]} $result_budget}]
+  foreach {ports delay} $streams {
     set_output_delay {*}$budget -max [expr {$delay + $output_margin}] [get_ports $ports]
     set_output_delay {*}$budget -min 0 [get_ports $ports]
   }
@@ -62,6 +65,7 @@ proc eco_net_slew {net} {
 proc eco_upsize_slew_drivers {} {
   set block [ord::get_db_block]
   set count 0
+  set split 0
   dict for {name entry} [eco_slew_drivers] {
     lassign $entry net limit
     set target [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
@@ -93,6 +97,14 @@ proc eco_upsize_slew_drivers {} {
         break
       }
     }
+    # Where no size brings the net under its target, the routed wire
+    # itself is too slow: with ECO_SLEW_SPLIT the driver keeps its size
+    # and the wire is split by a buffer at the slow loads instead
+    if {$::env(ECO_SLEW_SPLIT) && [lindex $best 0] > $target} {
+      replace_cell $name [get_name $cell]
+      incr split [eco_split_slew_net $name $net $target $flavour]
+      continue
+    }
     replace_cell $name [lindex $best 1]
     if {[lindex $best 1] ne [get_name $cell]} {
       incr count
@@ -100,6 +112,69 @@ proc eco_upsize_slew_drivers {} {
     }
   }
   puts "Upsized $count drivers of data nets over the slew limit"
+  if {$::env(ECO_SLEW_SPLIT)} {
+    puts "Split $split wires that no size of their driver brings under the slew limit"
+  }
+}
+
+# Split a routed data net whose wire is too slow for any size of its
+# driver. Each load over the target gets a buffer of its own: beside the
+# load when the driver stands up to ECO_SPLIT_REACH um away, so that the
+# load's slow wire is the buffer's short one; halfway along otherwise, so
+# that each half carries a quarter of the wire's delay. The buffer is the
+# smallest of the driver's threshold voltage, from BUFx4f up, that brings
+# the load under the target on the estimated wires. Returns the count of
+# buffers inserted.
+proc eco_split_slew_net {name net target flavour} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lrange [[$block findInst $name] getLocation] 0 1] driver_x driver_y
+  set smallest [get_property [lindex [get_lib_cells */BUFx4f$flavour] 0] area]
+  set sizes {}
+  foreach candidate [get_lib_cells */BUFx*$flavour] {
+    set candidate_name [get_name $candidate]
+    if {[eco_dont_use $candidate_name] || [get_property $candidate area] < $smallest} {
+      continue
+    }
+    lappend sizes [list [get_property $candidate area] $candidate_name]
+  }
+  set sizes [lsort -real -index 0 [lsort -unique $sizes]]
+  set count 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $target} {
+      continue
+    }
+    set iterm [$block findITerm [get_full_name $pin]]
+    lassign [$iterm getAvgXY] found load_x load_y
+    set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+    if {$distance <= $::env(ECO_SPLIT_REACH)} {
+      set x [expr {$load_x / double($dbu)}]
+      set y [expr {$load_y / double($dbu)}]
+    } else {
+      set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
+      set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
+    }
+    # A held load (a lane) is freed for the insertion alone: it keeps its
+    # place, and only the net on its pin changes
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell [lindex $sizes 0 1] -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_split -net_name eco_split]
+    $load setDoNotTouch $held
+    set buffer_name [get_full_name $buffer]
+    foreach size $sizes {
+      replace_cell $buffer_name [lindex $size 1]
+      if {[get_property $pin slew_max] <= $target} {
+        break
+      }
+    }
+    incr count
+    puts [format "Split %s at %s: %s %s at (%.1f %.1f), %.1f um from the driver, for %.1f ps" [get_full_name $net] \
+      [get_full_name $pin] $buffer_name [get_name [get_lib_cells -of_objects $buffer]] $x $y $distance $slew]
+  }
+  return $count
 }
 
 # Whether a cell is barred from repairs

@@ -84,7 +84,7 @@ reason = "the top's synchronized core reset, synchronized again in the lane"
 [[extra_bench]]
 top = "lane_tb"
 files = ["model/axinite_model.sv", "tb/axinite_stimulus.sv", "tb/lane_tb.sv"]
-plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=reset"]
+plusargs = ["+test=directed", "+test=offsets", "+test=abort_offsets", "+test=random +seed=1", "+test=random +seed=2", "+test=reset"]
 
 # In shift mode test_mode takes the reset synchronizer out of the path, so
 # the scan controls the reset directly

@@ -1,0 +1,107 @@
+include = "signoff/axinite_lane_1250.limits.toml"
+design = "designs/axinite_lane.json"
+
+[files]
+synth = "build/1250/lane/synth.v"
+def = "build/1250/lane_eco/final.def"
+gds = "build/1250/lane_eco/final.gds"
+
+# The hold and transition ECO on the routed base: the clock tree with its
+# registers and the memories that it clocks, the pins and the outline stay
+# as the base has them, and the logic changes only by buffers and sizes
+[frozen]
+start = "build/1250/lane/final.def"
+keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
+reason = "the production stepping's hold and transition ECO freezes the clock tree, the memories and the pins"
+
+# Port budgets of the lane, derived in the lane's constraints from the top's
+# floorplan: best_cost comes straight from a copy register beside the pins,
+# the other inputs from a spine stage up to about 300 um away, and every
+# output is a register inside the lane. They bind in the functional mode;
+# scan shift, at 10 ns, keeps the same budgets on the same pins.
+[[timing.port]]
+name = "best_cost*"
+modes = ["func"]
+input_ns = [0.025, 0.14]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.025, 0.32]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "best_cost*"
+modes = ["shift"]
+input_ns = [0.025, 0.14]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.025, 0.32]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# The power bench runs core_clk at this grade's period
+[power]
+workload = "test=workload +period_ns=0.8"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# The bench is the top's, whose memories need their model too
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lane_eco_func.sdc"]
+vars = { SPEED_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lane_eco_shift.sdc"]
+vars = { SPEED_GRADE = "1250" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the top's synchronized core reset, synchronized again in the lane"
+
+# The lane alone, with the exact abort timing and partial sums that the top cannot see
+[[extra_bench]]
+top = "lane_tb"
+files = ["model/axinite_model.sv", "tb/axinite_stimulus.sv", "tb/lane_tb.sv"]
+plusargs = ["+test=directed", "+test=offsets", "+test=abort_offsets", "+test=random +seed=1", "+test=random +seed=2", "+test=reset"]
+
+# In shift mode test_mode takes the reset synchronizer out of the path, so
+# the scan controls the reset directly
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan shift"
+
+
+# The ECO adds or moves at most 3% of the level's instances, counted
+# against the base's placed cells
+[[goal]]
+figure = "eco_changed_percent"
+value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 3
