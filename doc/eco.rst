@@ -70,6 +70,13 @@ procedures of ``eco/eco_steps.tcl``. Each one takes these steps:
    of the same kind and threshold voltage that brings the net 10% under the
    limit. The wire stays as routed, so the new size is judged on its real
    load.
+#. At the 1,250 MHz grade, a net whose driver no size brings under the
+   target keeps its driver, and each of its loads over the target gets a
+   buffer of its own (``eco_split*``): beside the load when the driver
+   stands at most ``ECO_SPLIT_REACH`` away, and halfway along otherwise, the
+   smallest buffer from ``BUFx4f`` up that meets the target on the
+   estimated wires. A held load, such as a lane, keeps its place; only the
+   net on its pin changes.
 #. It legalizes only the cells that the round added or resized. Every other
    placed cell is set ``LOCKED`` for ``detailed_placement`` and ``PLACED``
    again afterwards.
@@ -142,6 +149,17 @@ Settings
        views. It read the base's result ports 7.3 ps worse than the ECO's own
        timing did, so the ECO aims the functional outputs on ``core_clk``
        10 ps past their budgets.
+   * - ``ECO_SLEW_SPLIT_1188``, ``ECO_SLEW_SPLIT_1250``
+     - 0, 1
+     - At the top, whether a round splits a data net whose routed wire is
+       too slow for any size of its driver (see the 1,250 MHz grade below).
+       At 1,250 MHz such nets kept the rounds rerouting the spine's buses
+       until setup failed; the 1,188 MHz revision met with sizing alone and
+       keeps release 1.0's layout.
+   * - ``ECO_SPLIT_REACH``
+     - 60 um
+     - A split buffer stands beside the slow load when the driver is at
+       most this far away, and halfway along the wire otherwise.
    * - ``ECO_RTL_ROOT``
      - ``.``
      - Folder of the RTL that the base was built from, for the equivalence
@@ -156,8 +174,10 @@ it needs:
 .. code-block:: sh
 
    make lane-eco lane-eco-views top-eco
+   make GRADE=1250 lane-eco lane-eco-views top-eco
 
-A stage is redone only when the content of its inputs changes: the base's
+The second line runs the ECO of the 1,250 MHz grade on that grade's base,
+in ``build/1250/``. A stage is redone only when the content of its inputs changes: the base's
 final database and parasitics, the constraints, the ECO scripts or the
 settings above. The log of each stage is ``eco.log`` in its build folder, and
 its first lines give the base's figures with the ECO constraints, followed by
@@ -226,9 +246,15 @@ and the outline must be unchanged, and the logic may differ only by buffers
 and sizes. The top's configuration reads the lane's ECO views and layout,
 and the lane's ECO verdict.
 
+``signoff/axinite_lane_1250_eco.toml`` and
+``signoff/axinite_top_1250_eco.toml`` do the same for the 1,250 MHz grade:
+they include that grade's locked limits, freeze against the grade's base
+DEFs, run the modes at 800.0 ps and the power bench at the grade's period,
+and give the top's stream budgets in shift mode at the grade's figures.
+
 ``make signoff-eco`` runs the sign-off command on the lane's ECO revision,
 then on the top's, and then the ECO checks. ``make signoff`` runs it after
-the base.
+the base, at either grade.
 
 Results on the width-6 base
 ---------------------------
@@ -283,13 +309,68 @@ every figure below again, to the digit.
      - PASS (``top_eco6_2``)
      - PASS
 
+Results at 1,250 MHz
+--------------------
+
+On the 1,250 MHz grade's base the lane met in one round (632 hold
+buffers) and the top in three, with six wires split (``eco_split*``). The
+recorded sign-off runs are ``lane_eco1250_1`` and ``top_eco1250_1``; the
+own checks ran on the same layouts. The record, with the top's first
+attempt that was stopped, is in the run records (``eco1250_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+     - Target
+   * - setup, functional (flat timing)
+     - 13.7
+     - 10.8
+     - at least 0
+   * - hold at the fast corner (flat timing)
+     - 9.7
+     - 7.0
+     - at least 0, with 10 ps uncertainty
+   * - worst data slew
+     - 105.6
+     - 115.3
+     - at most 120
+   * - worst clock slew
+     - 57.0
+     - 78.1
+     - at most 80
+   * - instances added and moved
+     - 2.15%
+     - 2.20%
+     - at most 3%
+   * - hold buffer area
+     - 4.76%
+     - 4.98%
+     - under 8%
+   * - SLVT share
+     - 22.0%
+     - 9.5%
+     - at most 32%
+   * - equivalence to the RTL
+     - proved
+     - proved
+     - proved
+   * - sign-off
+     - PASS (``lane_eco1250_1``)
+     - PASS (``top_eco1250_1``)
+     - PASS
+
 Moving to a new base
 --------------------
 
 The scripts find everything by query and name no cell, net or count of the
 base, so they run unchanged on a new base of the same levels. They depend on
 the base build's file names: ``build/lane/final.odb``, ``final.spef``,
-``final.def`` and ``synth.v``, and the same under ``build/top``. If the new
+``final.def`` and ``synth.v``, and the same under ``build/top`` (under
+``build/1250/`` at the 1,250 MHz grade). The top's stream budgets come from
+the grade's constraints. If the new
 base asks for more hold buffers than the 3% allows, lower the hold margin of
 that level first, since each ps of margin costs far more buffers than a ps of
 slack at sign-off.

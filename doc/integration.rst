@@ -358,5 +358,15 @@ grade's. The functional stream budgets scale with the period:
 
 The test ports keep 300 ps, and the resets are bounded by one period,
 800.0 ps. Inside the top, the result buffer and its port drivers stand in
-an 8 um strip along the west edge beside the result pins. The grade has
-no hold and transition ECO revision.
+an 8 um strip along the west edge beside the result pins.
+
+The grade has its hold and transition ECO revision too, made on the
+grade's routed databases with the same 10 ps of hold uncertainty and
+120 ps limit on data nets. ``make GRADE=1250 views`` writes its views into
+``build/1250/views/top_eco/`` and ``build/1250/views/lane_eco/``, under the
+same file names. Its pins, outline, clock trees and memories are those of
+the grade's base, so the abstracts are the same as the base's and its
+floorplan and power connections serve both revisions. Inside the top, the
+ECO added six buffers on the spine's buses to the lanes (names
+``eco_split*``), as well as hold buffers; none of this shows at the
+ports.

@@ -341,6 +341,36 @@ and area the standard-cell area with taps, memories excluded.
      - 0
      - as ``release_1`` and ``grade1250_1``
      - 157e385, clean clone
+   * - ``top_eco1250_a``
+     - top
+     - 1,250 MHz ECO, stopped in round 8
+     - -64.5 (round 6)
+     - -181.7
+     - +8.0
+     -
+     -
+     -
+     - 2e60841 with the ECO by grade
+   * - ``lane_eco1250_1``
+     - lane
+     - 1,250 MHz ECO, sign-off, SIGNOFF PASS
+     - +23.0 (flat +13.7)
+     - 0
+     - +8.9
+     -
+     - 0
+     - 4,162.4
+     - 5e4afa9
+   * - ``top_eco1250_1``
+     - top
+     - 1,250 MHz ECO, sign-off, SIGNOFF PASS
+     - +26.6 (flat +10.8)
+     - 0
+     - +6.1 (flat +7.0)
+     -
+     - 0
+     - 4,272.6
+     - 5e4afa9
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -358,7 +388,9 @@ Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``top_eco6_2_report.txt``), ``satd_proof_1.rst`` and ``release_1.rst``
 with ``eco_summary_1.rst``. At 1,250 MHz: ``grade1250_1.rst``
 (``top1250_a`` and ``grade1250_1``, with ``grade1250_signoff_1_report.txt``),
-``equivalence_2.rst`` and ``release_2.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
+``equivalence_2.rst``, ``release_2.rst``, and ``eco1250_1.rst``
+(``top_eco1250_a``, ``lane_eco1250_1`` and ``top_eco1250_1``, with
+``eco1250_signoff_1_report.txt`` and ``eco_summary_1250_1.rst``). ``lane_synth_1`` is the RTL's first synthesis, with its
 own constraints and no scan: 13,024 cells against the planned 26,000, which
 the specification corrects. ``signoff.csv`` holds the figures that
 sign-off's record check compares.

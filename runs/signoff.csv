@@ -27,6 +27,21 @@ axinite_lane_1250,setup_slack_ns,0.023312
 axinite_lane_1250,synth_cells,21481
 axinite_lane_1250,timed_endpoints,18204
 axinite_lane_1250,wire_length_um,196411
+axinite_lane_1250_eco,bench_cost_return_cycles,28
+axinite_lane_1250_eco,bench_cu_cycles,1536
+axinite_lane_1250_eco,cell_area_um2,4162.37
+axinite_lane_1250_eco,core_area_um2,18581.9
+axinite_lane_1250_eco,die_area_um2,18895.7
+axinite_lane_1250_eco,eco_changed_percent,2.35714
+axinite_lane_1250_eco,excepted_endpoints,0
+axinite_lane_1250_eco,exceptions,4
+axinite_lane_1250_eco,hold_slack_ns,0.008852
+axinite_lane_1250_eco,period_ns,0.8
+axinite_lane_1250_eco,power_mw,43.9119
+axinite_lane_1250_eco,setup_slack_ns,0.023016
+axinite_lane_1250_eco,synth_cells,21481
+axinite_lane_1250_eco,timed_endpoints,18204
+axinite_lane_1250_eco,wire_length_um,196860
 axinite_lane_eco,bench_cost_return_cycles,28
 axinite_lane_eco,bench_cu_cycles,1536
 axinite_lane_eco,cell_area_um2,4023.45
@@ -72,6 +87,22 @@ axinite_top_1250,setup_slack_ns,0.026532
 axinite_top_1250,synth_cells,16978
 axinite_top_1250,timed_endpoints,27030
 axinite_top_1250,wire_length_um,351295
+axinite_top_1250_eco,bench_cost_return_cycles,28
+axinite_top_1250_eco,bench_cu_cycles,1536
+axinite_top_1250_eco,cell_area_um2,4272.58
+axinite_top_1250_eco,core_area_um2,99653.3
+axinite_top_1250_eco,die_area_um2,100386
+axinite_top_1250_eco,eco_changed_percent,2.4259
+axinite_top_1250_eco,excepted_endpoints,2002
+axinite_top_1250_eco,exceptions,10
+axinite_top_1250_eco,hold_slack_ns,0.006066
+axinite_top_1250_eco,max_delays_ns,10.8
+axinite_top_1250_eco,period_ns,0.8
+axinite_top_1250_eco,power_mw,209.793
+axinite_top_1250_eco,setup_slack_ns,0.02661
+axinite_top_1250_eco,synth_cells,16978
+axinite_top_1250_eco,timed_endpoints,27030
+axinite_top_1250_eco,wire_length_um,351230
 axinite_top_eco,bench_cost_return_cycles,28
 axinite_top_eco,bench_cu_cycles,1536
 axinite_top_eco,cell_area_um2,3959.48
