@@ -254,6 +254,9 @@ cycle before that edge. Once the bit is set, later subblocks of the
 hypothesis are not added, so an aborted hypothesis returns ``cost_abort`` = 1
 with ``cost_satd`` equal to its sum up to and including the subblock that set
 the bit. This includes the last subblock, in which case the sum is complete.
+The bit is cleared at edge 1 of the hypothesis's first subblock, and
+the lane's reset clears both bits and drops every subblock in its pipeline,
+which then returns no cost. The bits change at no other edge.
 
 ``cost_valid`` rises exactly 24 cycles after the lane's input register took
 the hypothesis's last subblock, once for each hypothesis, with the
@@ -425,16 +428,24 @@ an aborted hypothesis could not have won.
 Two hypotheses are in a lane's pipeline at once (the last subblocks of one and
 the first reads of the next), and the row buffer and the horizontal row store
 can hold rows of both. The abort bits are therefore indexed by hypothesis
-parity, and every stage register, row-buffer entry and horizontal-row entry is
-written only when the bit of the hypothesis whose data are being written is
-clear. The parity travels with the data through the lane's control pipeline,
-so a stage never takes its enable from the hypothesis that it held before.
+parity, which changes with each first subblock that the lane takes and is 1
+for the first hypothesis after a reset. Every stage register, row-buffer entry
+and horizontal-row entry is written only when the bit of the hypothesis whose
+data are being written is clear. The parity travels with the data through
+the lane's control pipeline, so a stage never takes its enable from the
+hypothesis that it held before.
 Entries of an aborted hypothesis are left as they are and never read for
 another hypothesis, because every row that a subblock reads was written for
 that subblock. The read stage starts each hypothesis with its bit clear. The
 accumulator's output register and the cost port are never gated by the bit,
 so the aborted hypothesis still returns its ``cost_valid`` at the fixed
 latency, with ``cost_abort`` set.
+
+The vertical-sum register shows the rule in its clock. Its clock gate is open
+before edges 14 to 17 of a subblock whose hypothesis's abort bit is clear in
+that cycle, and closed before every other edge, idle cycles included. A
+subblock that a reset drops has no later edges, and ``test_mode`` holds the
+gate open.
 
 Top units
 ---------
@@ -547,6 +558,15 @@ logic between edges:
   window loader's partial window, and starts the clear handshake.
 * ``core_rst_n`` in the ``ref_clk`` domain closes ``reference_ready`` at a
   ``ref_clk`` edge.
+
+The spine stages follow ``core_rst_n`` alone. Their control fields (the
+fill's valid, buffer and word, each subblock's valid, first, last, buffer,
+origin, phases and label, and the cost valids) are zero after every edge at
+which the synchronized core reset is low, which is from the first
+``core_clk`` edge after ``core_rst_n`` falls to the second edge after it
+rises. After every other edge each stage holds what its inputs held before
+the edge, so ``ref_rst_n`` clears nothing in the spine. The payloads (fill
+data, original block and cost data) are never cleared.
 
 The FIFO is emptied by a handshake that the read side leads, so that neither
 pointer jumps while the other side reads it:
@@ -806,6 +826,10 @@ power mesh, with M7 vias down to the lanes' M6 supply pins.
 ``reference_*`` and ``ref_clk`` are on the north edge above the front end;
 ``candidate_*``, ``result_*``, ``core_clk``, the resets and the test ports on
 the west edge; ``original_*`` on the south edge below the front end.
+
+.. image:: images/top_place.png
+   :width: 600
+   :alt: Placed top: the front end with its two SRAMs at the west edge, the spine between the two rows of lanes
 
 Power
 -----
