@@ -347,7 +347,7 @@ lane-early: $(LANE)/place.odb
 .PHONY: ci ci-function ci-lane ci-top
 ci: ci-function ci-lane ci-top
 
-ci-function:
+ci-function: check-rules
 	@echo "Sign-off function checks of the lane"
 	signoff run $(LANE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/axinite_lane
 	@echo "Sign-off function checks of the top"
@@ -361,6 +361,87 @@ ci-top: top-place top-early
 .PHONY: top-early
 top-early: $(TOP)/place.odb
 	signoff run $(TOP_CONFIG) --early $(TOP)/place.def --out $(TOP)/early
+
+# ---------------------------------------------------------------------------
+# Rule checkers against hand-applied mutants
+# ---------------------------------------------------------------------------
+
+# The rule checkers in tb/axinite_rules.sv bind into the lanes and the
+# spine stages of the RTL, beside the top's bench, whose abort, reset and
+# workload runs must pass with them. The sign-off command's bench may not
+# reach inside the design, and its mutant check simulates a flat netlist in
+# which the probes have nothing to bind to, so these runs are the project's
+# own. Each mutant in tests/cases/mutants is applied to a copy of the RTL
+# and must fail its run with a rule error. The first three break a rule,
+# and the last two leave a run unable to exercise one, which the checkers'
+# end-of-run checks must report. The main bench's result on each copy is
+# printed too.
+RULES = $(BUILD)/rules
+RULES_MUTANTS = abort_check_valid spine_reset vertical_sum_gate lane0_no_best_cost idle_subblock_fields
+RULES_RUN_abort_check_valid = abort
+RULES_RUN_spine_reset = reset_sweep
+RULES_RUN_vertical_sum_gate = workload
+RULES_RUN_lane0_no_best_cost = abort
+RULES_RUN_idle_subblock_fields = reset_sweep
+RULES_RUNS = abort reset_alone reset_sweep workload
+RULES_PERIOD_1188 = 0.84175
+RULES_PERIOD_1250 = 0.8
+RULES_RTL = $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RULES_MODELS = tb/macros/ICGx1_ASAP7_75t_L.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x256.sv
+RULES_BENCH = model/axinite_model.sv tb/axinite_stimulus.sv tb/axinite_model_check.sv tb/axinite_tb.sv
+RULES_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(CHECK_THREADS) --top-module axinite_tb
+
+# Build a bench from a copy of the RTL: root, folder, extra files
+define rules_build
+	@timeout $(CHECK_TIME_LIMIT) $(VERILATE) $(RULES_OPTIONS) -Mdir $(2) -o bench $(RULES_MODELS) \
+	  $(addprefix $(1)/,$(RULES_RTL)) $(RULES_BENCH) $(3) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# Run a bench: folder, test, log
+define rules_run
+	( ulimit -f $(CHECK_LOG_LIMIT); timeout $(CHECK_TIME_LIMIT) $(1)/bench +verilator+seed+1 +test=$(2) \
+	  +period_ns=$(RULES_PERIOD_$(GRADE)) > $(3) 2>&1 )
+endef
+
+.PHONY: check-rules
+check-rules:
+	@rm -rf $(RULES)
+	@mkdir -p $(RULES)/frozen
+	@cp -r rtl $(RULES)/frozen/
+	@echo "Building the bench with the rule checkers on the frozen RTL"
+	$(call rules_build,$(RULES)/frozen,$(RULES)/frozen/bench,tb/axinite_rules.sv)
+	@failed=0; for run in $(RULES_RUNS); do \
+	  log=$(RULES)/frozen/$$run.log; $(call rules_run,$(RULES)/frozen/bench,$$run,$$log); status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "frozen RTL, run $$run: BENCH PASS"; \
+	  else echo "frozen RTL, run $$run: failed (exit $$status, last line: $$last)"; grep -m 3 'ERROR' $$log; failed=1; fi; \
+	done; exit $$failed
+	@failed=0; for mutant in $(RULES_MUTANTS); do \
+	  $(MAKE) --no-print-directory check-rules-$$mutant || failed=1; \
+	done; exit $$failed
+
+define rules_mutant
+.PHONY: check-rules-$(1)
+check-rules-$(1):
+	@echo "Mutant $(1): $$$$(head -1 tests/cases/mutants/$(1).patch)"
+	@rm -rf $(RULES)/$(1)
+	@mkdir -p $(RULES)/$(1)
+	@cp -r rtl $(RULES)/$(1)/
+	@patch --quiet -p1 -d $(RULES)/$(1) < tests/cases/mutants/$(1).patch
+	$$(call rules_build,$(RULES)/$(1),$(RULES)/$(1)/rules,tb/axinite_rules.sv)
+	$$(call rules_build,$(RULES)/$(1),$(RULES)/$(1)/main,)
+	@$$(call rules_run,$(RULES)/$(1)/main,$(RULES_RUN_$(1)),$(RULES)/$(1)/main.log); \
+	  echo "  main bench, run $(RULES_RUN_$(1)): exit $$$$?, last line: $$$$(grep -v '^- ' $(RULES)/$(1)/main.log | tail -1)"
+	@$$(call rules_run,$(RULES)/$(1)/rules,$(RULES_RUN_$(1)),$(RULES)/$(1)/rules.log); status=$$$$?; \
+	  grep -q 'mutant applied' $(RULES)/$(1)/rules.log || { echo "  the mutant was not applied"; exit 1; }; \
+	  line=$$$$(grep -m 1 '^RULE ERROR' $(RULES)/$(1)/rules.log); \
+	  last=$$$$(grep -v '^- ' $(RULES)/$(1)/rules.log | tail -1); \
+	  if [ -n "$$$$line" ] && { [ $$$$status -ne 0 ] || [ "$$$$last" != "BENCH PASS" ]; }; then \
+	    echo "  with rule checkers, run $(RULES_RUN_$(1)): caught: $$$$line"; \
+	  else echo "  with rule checkers, run $(RULES_RUN_$(1)): not caught (exit $$$$status, last line: $$$$last)"; exit 1; fi
+endef
+$(foreach mutant,$(RULES_MUTANTS),$(eval $(call rules_mutant,$(mutant))))
 
 # ---------------------------------------------------------------------------
 # Pictures for the documents
@@ -663,7 +744,7 @@ $(eval $(call flat_timing_level,top,TOP))
 # netlists. Within a grade they run one after the other. make release runs
 # every grade with the command's release bars, which allow nothing open.
 .PHONY: signoff signoff-lane signoff-top release
-signoff: signoff-lane signoff-top checks equivalence
+signoff: signoff-lane signoff-top checks equivalence check-rules
 
 # The release signs off both grades side by side, each in its own make,
 # each with its base and ECO revisions
