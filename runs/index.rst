@@ -381,6 +381,16 @@ and area the standard-cell area with taps, memories excluded.
      - 0
      - as ``release_2``, ``lane_eco1250_1`` and ``top_eco1250_1``
      - 7f433bd, clean clone
+   * - ``mutants_top_2``
+     - both
+     - function checks; rule checkers on hand-applied mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 739c2c6
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -400,8 +410,8 @@ with ``eco_summary_1.rst``. At 1,250 MHz: ``grade1250_1.rst``
 (``top1250_a`` and ``grade1250_1``, with ``grade1250_signoff_1_report.txt``),
 ``equivalence_2.rst``, ``release_2.rst``, and ``eco1250_1.rst``
 (``top_eco1250_a``, ``lane_eco1250_1`` and ``top_eco1250_1``, with
-``eco1250_signoff_1_report.txt`` and ``eco_summary_1250_1.rst``), and
-``release_3.rst``. ``lane_synth_1`` is the RTL's first synthesis, with its
-own constraints and no scan: 13,024 cells against the planned 26,000, which
-the specification corrects. ``signoff.csv`` holds the figures that
+``eco1250_signoff_1_report.txt`` and ``eco_summary_1250_1.rst``),
+``release_3.rst`` and ``mutants_top_2.rst``. ``lane_synth_1`` is the RTL's
+first synthesis, with its own constraints and no scan: 13,024 cells against
+the planned 26,000, which the specification corrects. ``signoff.csv`` holds the figures that
 sign-off's record check compares.
