@@ -360,6 +360,10 @@ The test ports keep 300 ps, and the resets are bounded by one period,
 800.0 ps. Inside the top, the result buffer and its port drivers stand in
 an 8 um strip along the west edge beside the result pins.
 
+.. image:: images/top_route_1250.png
+   :width: 600
+   :alt: Routed top of the 1,250 MHz grade: the result buffer in a strip at the west edge beside the result pins
+
 The grade has its hold and transition ECO revision too, made on the
 grade's routed databases with the same 10 ps of hold uncertainty and
 120 ps limit on data nets. ``make GRADE=1250 views`` writes its views into

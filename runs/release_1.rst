@@ -1,6 +1,10 @@
 Release 1.0: clean-checkout release run
 =======================================
 
+Release 1.0 delivers both levels in two revisions: the base, for the first
+samples, and the hold and transition ECO revision, for the production
+stepping.
+
 ``make release`` (``make signoff`` with the sign-off command's release
 bars) ran on 2026-12-24 in a fresh clone of commit 081e89d, with an empty
 HOME, no ``build/`` folder and the locked limits beside it, so that the
@@ -8,7 +12,8 @@ lock check compared them. It synthesized and laid out both levels from
 the sources, ran the sign-off command on each, the project's own checks,
 the hold and transition ECO on both routed levels, the sign-off command on
 each ECO revision, the ECO's own checks and the before-and-after summary.
-It ended with exit 0 after 5,966 s.
+It ended with exit 0 after 5,966 s. ``signoff/pending`` was empty at this
+commit.
 
 ::
 
@@ -108,6 +113,10 @@ All passed in the same run:
 ``eco_summary_1.rst`` is the summary that ``make eco-summary`` wrote in
 this run, copied unchanged: setup, hold and data-net slew of both
 revisions at each level, mode and corner.
+
+The picture of the base revision's routed top, ``doc/images/top_route.png``,
+is the one that ``make doc-images`` drew from this run's layout, pixel for
+pixel.
 
 CI
 --

@@ -1,6 +1,10 @@
 Release 1.1: clean-checkout release run of both grades
 ======================================================
 
+Release 1.1 adds the 1,250 MHz speed grade of the same RTL to release 1.0,
+and proves the top's netlists in two steps as well. It has no ECO revision
+of the 1,250 MHz grade.
+
 ``make release`` ran on 2026-12-24 in a fresh clone of commit 157e385,
 with an empty HOME, no ``build/`` folder and the locked limits beside it,
 so that the lock check compared them. It ran ``make signoff`` of both
@@ -39,6 +43,9 @@ The 1,188 MHz grade is release 1.0's: the synthesized netlists and final
 DEFs of both levels, and the ECO revision's final DEFs, are identical file
 for file to those of the ``release_1`` build, and every sign-off figure
 above equals ``release_1``'s to the digit.
+
+``make GRADE=1250 doc-images`` drew the 1,250 MHz grade's routed top
+(``doc/images/top_route_1250.png``) from this run's layout.
 
 Sign-off figures
 ----------------

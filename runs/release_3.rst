@@ -1,6 +1,9 @@
 Release 1.2: clean-checkout release run of both grades, base and ECO
 ====================================================================
 
+Release 1.2 adds the 1,250 MHz grade's hold and transition ECO revision to
+release 1.1.
+
 ``make release`` ran on 2026-12-25 in a fresh clone of commit 7f433bd,
 with an empty HOME, no ``build/`` folder and the locked limits beside it,
 so that the lock check compared them. It ran ``make signoff`` of both
@@ -130,4 +133,5 @@ CI
 --
 
 ``.ci/run`` passed on the same commit from a fresh clone with an empty HOME
-(3 of 3, 871 s, run beside the release run).
+(3 of 3, 871 s, run beside the release run). Commit 75b05d6, which declared
+the release, changed only documents.
