@@ -391,6 +391,16 @@ and area the standard-cell area with taps, memories excluded.
      -
      -
      - 739c2c6
+   * - ``release_4``
+     - both, both grades
+     - release 1.3, SIGNOFF PASS x8
+     - as ``release_3``
+     - 0
+     - as ``release_3``
+     -
+     - 0
+     - as ``release_3``
+     - 741231c, clean clone
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -411,7 +421,8 @@ with ``eco_summary_1.rst``. At 1,250 MHz: ``grade1250_1.rst``
 ``equivalence_2.rst``, ``release_2.rst``, and ``eco1250_1.rst``
 (``top_eco1250_a``, ``lane_eco1250_1`` and ``top_eco1250_1``, with
 ``eco1250_signoff_1_report.txt`` and ``eco_summary_1250_1.rst``),
-``release_3.rst`` and ``mutants_top_2.rst``. ``lane_synth_1`` is the RTL's
-first synthesis, with its own constraints and no scan: 13,024 cells against
-the planned 26,000, which the specification corrects. ``signoff.csv`` holds the figures that
-sign-off's record check compares.
+``release_3.rst``, ``mutants_top_2.rst`` and ``release_4.rst``.
+``lane_synth_1`` is the RTL's first synthesis, with its own constraints and
+no scan: 13,024 cells against the planned 26,000, which the specification
+corrects. ``signoff.csv`` holds the figures that sign-off's record check
+compares.
