@@ -1,10 +1,12 @@
 # Equivalence proof
 
-# Slow-corner cells of both threshold voltages and the memory views, by
-# their real paths, since the checker refuses a symbolic link
+# Slow-corner cells of the threshold voltages in use and the memory views,
+# by their real paths, since the checker refuses a symbolic link. The power
+# revision adds RVT.
 EQUIVALENCE_LIBRARY_FOLDER = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIVALENCE_VT = LVT SLVT
 EQUIVALENCE_LIBRARIES = $(realpath \
-  $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(EQUIVALENCE_LIBRARY_FOLDER)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
+  $(foreach vt,$(EQUIVALENCE_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(EQUIVALENCE_LIBRARY_FOLDER)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
   $(EQUIVALENCE_LIBRARY_FOLDER)/fakeram_256x128.lib)
 
 # Wall time of one proof, in seconds
