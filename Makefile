@@ -496,9 +496,13 @@ CHECK_LANE_MEMORY_LIBERTY = $(CHECK_PLATFORM)/lib/NLDM/fakeram_256x128.lib
 CHECK_TOP_MEMORY_LIBERTY = $(CHECK_LANE_MEMORY_LIBERTY) $(CHECK_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 check_liberty = $(foreach vt,$(CHECK_VT),$(sort $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(CHECK_CORNER_$(1))_nldm_2*.lib*))) \
   $(CHECK_$(2)_MEMORY_LIBERTY)
-CHECK_LEF = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(CHECK_PLATFORM)/lef/fakeram_256x128.lef \
-  $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef
+CHECK_LEF_TAG_LVT = L
+CHECK_LEF_TAG_SLVT = SL
+CHECK_LEF_TAG_RVT = R
+check_lef = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(1),$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(CHECK_LEF_TAG_$(vt))_1x_220121a.lef) \
+  $(CHECK_PLATFORM)/lef/fakeram_256x128.lef $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef
+CHECK_LEF = $(call check_lef,$(CHECK_VT))
 CHECK_RC = $(CHECK_PLATFORM)/setRC.tcl
 
 # Print a check's own lines from its log and keep its status
@@ -857,11 +861,15 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
-$(foreach level,$(VIEW_LEVELS),\
+# Every view of a revision of both levels, the revision named by the
+# suffix of its folders: empty for the base, _eco or _power
+handoff_revision = $(foreach level,$(VIEW_LEVELS),\
   $(foreach kind,gds v spef sdc,\
-    $(eval $(call handoff_view,$(VIEWS)/$(level)/axinite_$(level).$(kind),$(VIEW_SOURCE_$(level))/final.$(kind))))\
+    $(eval $(call handoff_view,$(VIEWS)/$(level)$(1)/axinite_$(level).$(kind),$(VIEW_SOURCE_$(level)$(1))/final.$(kind))))\
   $(foreach view,axinite_$(level).lef $(foreach corner,$(VIEW_CORNERS),axinite_$(level)_$(corner).lib),\
-    $(eval $(call handoff_view,$(VIEWS)/$(level)/$(view),$(VIEW_MODELS_$(level))/$(view)))))
+    $(eval $(call handoff_view,$(VIEWS)/$(level)$(1)/$(view),$(VIEW_MODELS_$(level)$(1))/$(view)))))
+
+$(call handoff_revision,)
 
 views: $(VIEW_FILES)
 
@@ -928,6 +936,30 @@ ECO_TOP_AIMS = ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN_top) ECO_SLEW_SPLIT=$(ECO_S
   ECO_SPLIT_REACH=$(ECO_SPLIT_REACH)
 ECO_SCRIPTS = eco/eco_steps.tcl
 
+# Finish a revision of the lane, after its stage has written its routed
+# database: the flow's final report and GDS, the files in FOLDER, the GDS
+# with its pins on drawn metal, and the reserved band's check
+#   $(call finish_lane_revision,FLOW,RESULTS,FOLDER)
+define finish_lane_revision
+	$($(1)) do-finish do-gds > $(3)/final.log 2>&1
+	for kind in odb def v sdc spef; do cp $(2)/6_final.$$kind $(3)/final.$$kind; done
+	python3 $(LANE_SETTINGS)/gds_pins.py --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --input $(2)/6_final.gds --output $(3)/final.gds > $(3)/final_pins.log 2>&1
+	$(call check_lane_band,$(3)/final.def) > $(3)/final_band.log 2>&1 || { cat $(3)/final_band.log >&2; rm $(3)/final.gds; exit 1; }
+endef
+
+# Finish a revision of the top in the same way, with the layout of the
+# lane's revision in LANE_FOLDER read into its lane cells
+#   $(call finish_top_revision,FLOW,RESULTS,FOLDER,LANE_FOLDER)
+define finish_top_revision
+	$($(1)) do-finish do-gds > $(3)/final.log 2>&1
+	for kind in odb def v sdc spef; do cp $(2)/6_final.$$kind $(3)/final.$$kind; done
+	python3 $(TOP_SETTINGS)/gds_merge.py --input $(2)/6_final.gds --block $(CURDIR)/$(4)/final.gds \
+	  --cell axinite_lane --output $(2)/6_final_merged.gds > $(3)/final_merge.log 2>&1
+	python3 $(LANE_SETTINGS)/gds_pins.py --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --input $(2)/6_final_merged.gds --output $(3)/final.gds > $(3)/final_pins.log 2>&1
+endef
+
 # ---------------------------------------------------------------------------
 # Lane ECO
 # ---------------------------------------------------------------------------
@@ -963,11 +995,7 @@ $(LANE_ECO_FINAL) &: $(LANE_ECO)/sums/eco.sum | $(LANE)/final.odb
 	$(LANE_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/lane_eco.tcl RUN_LOG_NAME_STEM=eco $(call eco_aims,lane) \
 	  ECO_BASE_DATABASE=$(CURDIR)/$(LANE)/final.odb ECO_BASE_SPEF=$(CURDIR)/$(LANE)/final.spef \
 	  ECO_SDC=$(CURDIR)/$(LANE_ECO_SDC) ECO_DATABASE=$(CURDIR)/$(LANE_ECO_RESULTS)/5_route.odb run > $(LANE_ECO)/eco.log 2>&1
-	$(LANE_ECO_FLOW) do-finish do-gds > $(LANE_ECO)/final.log 2>&1
-	for kind in odb def v sdc spef; do cp $(LANE_ECO_RESULTS)/6_final.$$kind $(LANE_ECO)/final.$$kind; done
-	python3 $(LANE_SETTINGS)/gds_pins.py --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --input $(LANE_ECO_RESULTS)/6_final.gds --output $(LANE_ECO)/final.gds > $(LANE_ECO)/final_pins.log 2>&1
-	$(call check_lane_band,$(LANE_ECO)/final.def) > $(LANE_ECO)/final_band.log 2>&1 || { cat $(LANE_ECO)/final_band.log >&2; rm $(LANE_ECO)/final.gds; exit 1; }
+	$(call finish_lane_revision,LANE_ECO_FLOW,$(LANE_ECO_RESULTS),$(LANE_ECO))
 	grep -E '^(==|ECO round|slow:|fast:|Against|Froze|Legalized)' $(LANE_ECO)/eco.log
 
 # Views of the lane's ECO revision for the top: the abstract, and a timing
@@ -983,20 +1011,27 @@ lane-eco-views: $(LANE_ECO_LEF) $(LANE_ECO_LIBERTY_VIEWS)
 
 $(eval $(call input_sum,$(LANE_ECO_VIEWS)/sums/lane_views.sum,$(LANE_ECO_VIEW_INPUTS)))
 
-$(LANE_ECO_LEF) $(LANE_ECO_LIBERTY_VIEWS) &: $(LANE_ECO_VIEWS)/sums/lane_views.sum | $(LANE_ECO)/final.odb
-	@echo "Writing the views of the lane's ECO revision"
-	grep -v '^ *set_driving_cell' $(LANE_SDC) > $(LANE_ECO_VIEWS)/lane.sdc
-	cp $(LANE_ECO_SDC) $(LANE_ECO_VIEWS)/lane_eco.sdc
-	for corner in $(LANE_VIEW_CORNERS); do \
-	  $(LANE_ECO_FLOW) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/$(LANE_SETTINGS)/view_timing.tcl RUN_LOG_NAME_STEM=view_$$corner \
-	    LANE_DATABASE=$(CURDIR)/$(LANE_ECO)/final.odb LANE_SPEF=$(CURDIR)/$(LANE_ECO)/final.spef \
-	    VIEW_SDC=$(CURDIR)/$(LANE_ECO_VIEWS)/lane_eco.sdc VIEW_LIBERTY=$(CURDIR)/$(LANE_ECO_VIEWS)/axinite_lane_$$corner.lib.new \
-	    run > $(LANE_ECO_VIEWS)/view_$$corner.log 2>&1 || exit 1; \
+# Views of a revision of the lane, written from the revision's constraints
+# on a copy of the lane's without set_driving_cell, each corner in a
+# session of its own:
+#   $(call lane_revision_views,REVISION,FLOW,FOLDER,VIEWS,LEF,LIBERTY_VIEWS)
+define lane_revision_views
+$(5) $(6) &: $(4)/sums/lane_views.sum | $(3)/final.odb
+	@echo "Writing the views of the lane's $(1)"
+	grep -v '^ *set_driving_cell' $$(LANE_SDC) > $(4)/lane.sdc
+	cp $$(LANE_ECO_SDC) $(4)/lane_eco.sdc
+	for corner in $$(LANE_VIEW_CORNERS); do \
+	  $$($(2)) CORNERS=$$$$corner RUN_SCRIPT=$$(CURDIR)/$$(LANE_SETTINGS)/view_timing.tcl RUN_LOG_NAME_STEM=view_$$$$corner \
+	    LANE_DATABASE=$$(CURDIR)/$(3)/final.odb LANE_SPEF=$$(CURDIR)/$(3)/final.spef \
+	    VIEW_SDC=$$(CURDIR)/$(4)/lane_eco.sdc VIEW_LIBERTY=$$(CURDIR)/$(4)/axinite_lane_$$$$corner.lib.new \
+	    run > $(4)/view_$$$$corner.log 2>&1 || exit 1; \
 	done
-	$(LANE_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/$(LANE_SETTINGS)/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract \
-	  LANE_DATABASE=$(CURDIR)/$(LANE_ECO)/final.odb VIEW_LEF=$(CURDIR)/$(LANE_ECO_LEF).new run > $(LANE_ECO_VIEWS)/view_abstract.log 2>&1
-	for corner in $(LANE_VIEW_CORNERS); do mv $(LANE_ECO_VIEWS)/axinite_lane_$$corner.lib.new $(LANE_ECO_VIEWS)/axinite_lane_$$corner.lib; done
-	mv $(LANE_ECO_LEF).new $(LANE_ECO_LEF)
+	$$($(2)) RUN_SCRIPT=$$(CURDIR)/$$(LANE_SETTINGS)/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract \
+	  LANE_DATABASE=$$(CURDIR)/$(3)/final.odb VIEW_LEF=$$(CURDIR)/$(5).new run > $(4)/view_abstract.log 2>&1
+	for corner in $$(LANE_VIEW_CORNERS); do mv $(4)/axinite_lane_$$$$corner.lib.new $(4)/axinite_lane_$$$$corner.lib; done
+	mv $(5).new $(5)
+endef
+$(eval $(call lane_revision_views,ECO revision,LANE_ECO_FLOW,$(LANE_ECO),$(LANE_ECO_VIEWS),$(LANE_ECO_LEF),$(LANE_ECO_LIBERTY_VIEWS)))
 
 # ---------------------------------------------------------------------------
 # Top ECO
@@ -1041,12 +1076,7 @@ $(TOP_ECO_FINAL) &: $(TOP_ECO)/sums/eco.sum | $(TOP)/final.odb $(LANE_ECO_LEF)
 	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_eco.tcl RUN_LOG_NAME_STEM=eco $(call eco_aims,top) $(ECO_TOP_AIMS) \
 	  ECO_BASE_DATABASE=$(CURDIR)/$(TOP)/final.odb ECO_BASE_SPEF=$(CURDIR)/$(TOP)/final.spef \
 	  ECO_DATABASE=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run > $(TOP_ECO)/eco.log 2>&1
-	$(TOP_ECO_FLOW) do-finish do-gds > $(TOP_ECO)/final.log 2>&1
-	for kind in odb def v sdc spef; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_ECO)/final.$$kind; done
-	python3 $(TOP_SETTINGS)/gds_merge.py --input $(TOP_ECO_RESULTS)/6_final.gds --block $(CURDIR)/$(LANE_ECO)/final.gds \
-	  --cell axinite_lane --output $(TOP_ECO_RESULTS)/6_final_merged.gds > $(TOP_ECO)/final_merge.log 2>&1
-	python3 $(LANE_SETTINGS)/gds_pins.py --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --input $(TOP_ECO_RESULTS)/6_final_merged.gds --output $(TOP_ECO)/final.gds > $(TOP_ECO)/final_pins.log 2>&1
+	$(call finish_top_revision,TOP_ECO_FLOW,$(TOP_ECO_RESULTS),$(TOP_ECO),$(LANE_ECO))
 	grep -E '^(==|ECO round|slow:|fast:|Against|Froze|Legalized)' $(TOP_ECO)/eco.log
 
 $(TOP_ECO)/final_crossing.log: $(TOP_ECO)/final.def $(TOP_SETTINGS)/check_crossing.py
@@ -1068,20 +1098,25 @@ top-eco-views: $(TOP_ECO_LEF) $(TOP_ECO_LIBERTY_VIEWS)
 
 $(eval $(call input_sum,$(TOP_ECO_VIEWS)/sums/top_views.sum,$(TOP_ECO_VIEW_INPUTS)))
 
-$(TOP_ECO_LEF) $(TOP_ECO_LIBERTY_VIEWS) &: $(TOP_ECO_VIEWS)/sums/top_views.sum | $(TOP_ECO)/final.odb
-	@echo "Writing the views of the top's ECO revision"
-	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(TOP_ECO_VIEWS)/top.sdc
-	cp $(TOP_ECO_SDC) $(TOP_ECO_VIEWS)/top_eco.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  $(TOP_ECO_FLOW) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/$(TOP_SETTINGS)/view_timing.tcl RUN_LOG_NAME_STEM=view_$$corner \
-	    TOP_DATABASE=$(CURDIR)/$(TOP_ECO)/final.odb TOP_SPEF=$(CURDIR)/$(TOP_ECO)/final.spef \
-	    VIEW_SDC=$(CURDIR)/$(TOP_ECO_VIEWS)/top_eco.sdc VIEW_LIBERTY=$(CURDIR)/$(TOP_ECO_VIEWS)/axinite_top_$$corner.lib.new \
-	    run > $(TOP_ECO_VIEWS)/view_$$corner.log 2>&1 || exit 1; \
+# Views of a revision of the top, as the lane's:
+#   $(call top_revision_views,REVISION,FLOW,FOLDER,VIEWS,LEF,LIBERTY_VIEWS)
+define top_revision_views
+$(5) $(6) &: $(4)/sums/top_views.sum | $(3)/final.odb
+	@echo "Writing the views of the top's $(1)"
+	grep -v '^ *set_driving_cell' $$(TOP_SDC) > $(4)/top.sdc
+	cp $$(TOP_ECO_SDC) $(4)/top_eco.sdc
+	for corner in $$(VIEW_CORNERS); do \
+	  $$($(2)) CORNERS=$$$$corner RUN_SCRIPT=$$(CURDIR)/$$(TOP_SETTINGS)/view_timing.tcl RUN_LOG_NAME_STEM=view_$$$$corner \
+	    TOP_DATABASE=$$(CURDIR)/$(3)/final.odb TOP_SPEF=$$(CURDIR)/$(3)/final.spef \
+	    VIEW_SDC=$$(CURDIR)/$(4)/top_eco.sdc VIEW_LIBERTY=$$(CURDIR)/$(4)/axinite_top_$$$$corner.lib.new \
+	    run > $(4)/view_$$$$corner.log 2>&1 || exit 1; \
 	done
-	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/$(TOP_SETTINGS)/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract \
-	  TOP_DATABASE=$(CURDIR)/$(TOP_ECO)/final.odb VIEW_LEF=$(CURDIR)/$(TOP_ECO_LEF).new run > $(TOP_ECO_VIEWS)/view_abstract.log 2>&1
-	for corner in $(VIEW_CORNERS); do mv $(TOP_ECO_VIEWS)/axinite_top_$$corner.lib.new $(TOP_ECO_VIEWS)/axinite_top_$$corner.lib; done
-	mv $(TOP_ECO_LEF).new $(TOP_ECO_LEF)
+	$$($(2)) RUN_SCRIPT=$$(CURDIR)/$$(TOP_SETTINGS)/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract \
+	  TOP_DATABASE=$$(CURDIR)/$(3)/final.odb VIEW_LEF=$$(CURDIR)/$(5).new run > $(4)/view_abstract.log 2>&1
+	for corner in $$(VIEW_CORNERS); do mv $(4)/axinite_top_$$$$corner.lib.new $(4)/axinite_top_$$$$corner.lib; done
+	mv $(5).new $(5)
+endef
+$(eval $(call top_revision_views,ECO revision,TOP_ECO_FLOW,$(TOP_ECO),$(TOP_ECO_VIEWS),$(TOP_ECO_LEF),$(TOP_ECO_LIBERTY_VIEWS)))
 
 # Hand-off views of the ECO revision, each level in build/views/LEVEL_eco/,
 # under the same names as the base's
@@ -1090,11 +1125,7 @@ VIEW_SOURCE_top_eco = $(TOP_ECO)
 VIEW_MODELS_lane_eco = $(LANE_ECO_VIEWS)
 VIEW_MODELS_top_eco = $(TOP_ECO_VIEWS)
 
-$(foreach level,$(VIEW_LEVELS),\
-  $(foreach kind,gds v spef sdc,\
-    $(eval $(call handoff_view,$(VIEWS)/$(level)_eco/axinite_$(level).$(kind),$(VIEW_SOURCE_$(level)_eco)/final.$(kind))))\
-  $(foreach view,axinite_$(level).lef $(foreach corner,$(VIEW_CORNERS),axinite_$(level)_$(corner).lib),\
-    $(eval $(call handoff_view,$(VIEWS)/$(level)_eco/$(view),$(VIEW_MODELS_$(level)_eco)/$(view)))))
+$(call handoff_revision,_eco)
 
 views: $(VIEW_FILES)
 
@@ -1181,24 +1212,26 @@ $(eval $(call data_slew_level,eco-check-data-slew-top,top,TOP,$(TOP_ECO),$$(LANE
 eco-check-clock-slew:
 	$(call check_levels,eco-check-clock-slew,$(ECO_LEVELS))
 
-define eco_clock_slew_level
-.PHONY: eco-check-clock-slew-$(1)
-eco-check-clock-slew-$(1):
-	@mkdir -p $(ECO_CHECKS)/clock_slew
+# One level's check of a revision:
+#   $(call revision_clock_slew_level,TARGET,LEVEL,FLOW,FOLDER,CONSTRAINTS,CHECKS)
+define revision_clock_slew_level
+.PHONY: $(1)
+$(1):
+	@mkdir -p $(6)/clock_slew
 	@failed=0; \
-	for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
-	  log=$(ECO_CHECKS)/clock_slew/$(1)_$$$${mode}_$$$$corner.log; \
-	  $$($(2)_ECO_FLOW) CORNERS=$$$$corner RUN_SCRIPT=$(CURDIR)/flow/check_clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$$$${mode}_$$$$corner \
-	    CLOCK_SLEW_DATABASE=$(CURDIR)/$(3)/final.odb CLOCK_SLEW_SPEF=$(CURDIR)/$(3)/final.spef \
-	    CLOCK_SLEW_SDC=$(CURDIR)/$$($(2)_ECO_SDC:.sdc=)_$$$$mode.sdc CLOCK_SLEW_MODE=$$$$mode \
-	    CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) run > $$$$log 2>&1 || failed=1; \
+	for mode in $$(ECO_MODES); do for corner in $$(ECO_CORNERS); do \
+	  log=$(6)/clock_slew/$(2)_$$$${mode}_$$$$corner.log; \
+	  $$($(3)) CORNERS=$$$$corner RUN_SCRIPT=$$(CURDIR)/flow/check_clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$$$${mode}_$$$$corner \
+	    CLOCK_SLEW_DATABASE=$$(CURDIR)/$(4)/final.odb CLOCK_SLEW_SPEF=$$(CURDIR)/$(4)/final.spef \
+	    CLOCK_SLEW_SDC=$$(CURDIR)/$(5)_$$$$mode.sdc CLOCK_SLEW_MODE=$$$$mode \
+	    CLOCK_SLEW_LIMIT=$$(ECO_CLOCK_SLEW_LIMIT) run > $$$$log 2>&1 || failed=1; \
 	  grep -h -E '^(Checking|Clock slew|[0-9]+ clock tree pins)' $$$$log; \
 	  grep -h '^Fault' $$$$log | head -20; \
 	done; done; \
 	exit $$$$failed
 endef
-$(eval $(call eco_clock_slew_level,lane,LANE,$(LANE_ECO)))
-$(eval $(call eco_clock_slew_level,top,TOP,$(TOP_ECO)))
+$(eval $(call revision_clock_slew_level,eco-check-clock-slew-lane,lane,LANE_ECO_FLOW,$(LANE_ECO),$(LANE_ECO_SDC:.sdc=),$(ECO_CHECKS)))
+$(eval $(call revision_clock_slew_level,eco-check-clock-slew-top,top,TOP_ECO_FLOW,$(TOP_ECO),$(TOP_ECO_SDC:.sdc=),$(ECO_CHECKS)))
 
 # Flat timing of the top with every lane's ECO netlist and parasitics,
 # and of the lane alone, in both modes at the slow and fast corners
@@ -1282,3 +1315,360 @@ eco-summary: eco-summary-slew-lane eco-summary-slew-top
 
 $(eval $(call data_slew_level,eco-summary-slew-lane,lane,LANE,$(LANE),,$(LANE_SDC:.sdc=),$(BASE_SLEW_LIMIT),$(ECO_SUMMARY)/base_slew))
 $(eval $(call data_slew_level,eco-summary-slew-top,top,TOP,$(TOP),$$(LANE_VIEWS)/axinite_lane_$$(corner).lib,$(TOP_SDC:.sdc=),$(BASE_SLEW_LIMIT),$(ECO_SUMMARY)/base_slew))
+
+# ===========================================================================
+# Power revision
+# ===========================================================================
+
+# The power revision of the 1,188 MHz grade starts from each level's ECO
+# revision as its stage leaves it, so the base and the ECO are built first
+# and their sources stay as they are. The scripts in eco/ swap cells to the
+# twin of the next higher threshold voltage (SLVT to LVT, LVT to RVT),
+# which has the same outline and pin shapes, where the paths allow it, with
+# the clock trees, their registers, the memories and the pins frozen. No
+# cell moves and no wire changes. The flow's finishing steps then write the
+# DEF, netlist, extracted parasitics and GDS of the revision under
+# lane_power and top_power. The flow loads the RVT libraries at every
+# corner for it.
+POWER_THREADS = 4
+POWER_VT = LVT SLVT RVT
+
+# Recovery aims. Setup keeps 15 ps on the level's own timing, 5 ps over
+# the target's 10, for the difference between the stage's timing and
+# sign-off's (the ECO read the lane 3.5 ps worse than sign-off). A pin
+# also keeps 13 ps in flat timing, which is read for every pin of both
+# levels before each level's stage: its fall on the level's own timing
+# is taken to lower the flat slack by as much. A batch takes the cells
+# with at least 2 ps over their floors, 2,000 at a time, largest leakage
+# saving first, and sets back those on paths that fall below a floor, one
+# at a time, least saving first; a cell set back may be tried again in
+# later batches, up to three times. A pin that falls with no cell of the
+# batch on or beside its path sets back a cell that an earlier batch kept.
+# The lane is timed with its test controls free, as its timing views are
+# written, and the top with them held at 0, as its functional mode holds
+# them. Data nets keep 5% of their 120 ps limit, since a wire's slew is known
+# exactly here; hold may not fall below the ECO revision's or 8 ps.
+POWER_SETUP_MARGIN = 15
+POWER_FLAT_MARGIN = 13
+POWER_HEADROOM = 2
+POWER_BATCH = 2000
+POWER_BATCHES = 60
+POWER_TRIES = 3
+POWER_SLEW_LIMIT = 120
+POWER_SLEW_MARGIN = 5
+POWER_HOLD_FLOOR = 8
+POWER_OUTPUT_MARGIN = 10
+power_aims = POWER_SETUP_MARGIN=$(POWER_SETUP_MARGIN) POWER_FLAT_MARGIN=$(POWER_FLAT_MARGIN) \
+  POWER_HEADROOM=$(POWER_HEADROOM) POWER_BATCH=$(POWER_BATCH) POWER_BATCHES=$(POWER_BATCHES) POWER_TRIES=$(POWER_TRIES) \
+  POWER_SLEW_LIMIT=$(POWER_SLEW_LIMIT) POWER_SLEW_MARGIN=$(POWER_SLEW_MARGIN) POWER_HOLD_FLOOR=$(POWER_HOLD_FLOOR) \
+  POWER_OUTPUT_MARGIN=$(POWER_OUTPUT_MARGIN)
+POWER_SCRIPTS = eco/eco_steps.tcl eco/power_steps.tcl
+
+# Mean leakage of every cell of the three thresholds at the typical
+# corner, at which sign-off reads power, to rank the swaps by
+POWER = $(BUILD)/power
+POWER_LEAKAGE_TABLE = $(POWER)/leakage_typical.tsv
+POWER_TYPICAL_LIBERTY = $(foreach vt,$(POWER_VT),$(sort $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
+
+$(eval $(call input_sum,$(POWER)/sums/leakage.sum,$(POWER_TYPICAL_LIBERTY) eco/leakage_table.py))
+
+$(POWER_LEAKAGE_TABLE): $(POWER)/sums/leakage.sum
+	python3 -B eco/leakage_table.py --output $@ $(POWER_TYPICAL_LIBERTY) > $(POWER)/leakage_table.log 2>&1 || { cat $(POWER)/leakage_table.log >&2; exit 1; }
+
+# Flat setup slack of every pin at the slow corner in the functional mode,
+# from the top's ECO netlist and the given lane netlist:
+#   $(call power_flat_slack,LANE_FOLDER,OUTPUT_FOLDER)
+POWER_FLAT_LIBERTY = $(foreach vt,$(POWER_VT),$(sort $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(CHECK_TOP_MEMORY_LIBERTY)
+define power_flat_slack
+	@mkdir -p $(2)
+	FLAT_TOP=axinite_top FLAT_LEF="$(call check_lef,$(POWER_VT))" FLAT_LIBERTY="$(POWER_FLAT_LIBERTY)" \
+	  FLAT_NETLISTS="$(TOP_ECO)/final.v $(1)/final.v" FLAT_SPEF=$(TOP_ECO)/final.spef \
+	  FLAT_BLOCK_SPEF="$(foreach lane,u_lane0 u_lane1 u_lane2 u_lane3,$(lane) $(1)/final.spef)" \
+	  FLAT_SDC=$(TOP_ECO_SDC:.sdc=_func.sdc) FLAT_RC=$(CHECK_RC) FLAT_LANE_PATTERN='u_lane[0-3]' \
+	  FLAT_OUTPUT_LANE=$(2)/lane.tsv FLAT_OUTPUT_TOP=$(2)/top.tsv \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(POWER_THREADS) eco/flat_slack.tcl > $(2)/flat_slack.log 2>&1 \
+	  || { tail -20 $(2)/flat_slack.log >&2; exit 1; }
+	grep -E '^(Flat setup|Wrote)' $(2)/flat_slack.log
+endef
+
+# ---------------------------------------------------------------------------
+# Lane power revision
+# ---------------------------------------------------------------------------
+
+LANE_POWER = $(BUILD)/lane_power
+LANE_POWER_FLOW_HOME = $(LANE_POWER)/flow
+LANE_POWER_RESULTS = $(LANE_POWER_FLOW_HOME)/results/asap7/axinite_lane/power
+
+# Run one or more steps of the open flow on the lane's power revision
+LANE_POWER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(LANE_SETTINGS)/config.mk \
+  WORK_HOME=$(CURDIR)/$(LANE_POWER_FLOW_HOME) FLOW_VARIANT=power NUM_CORES=$(POWER_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(LANE)/synth.v ASAP7_USE_VT="$(POWER_VT)" \
+  $(PLACE_ROUTE_SETTINGS)
+
+# Flat slack of the ECO revision, for the lane's floors
+LANE_POWER_FLAT = $(LANE_POWER)/flat_slack
+$(eval $(call input_sum,$(LANE_POWER_FLAT)/sums/flat.sum,$(TOP_ECO)/final.v $(TOP_ECO)/final.spef $(LANE_ECO)/final.v \
+  $(LANE_ECO)/final.spef $(TOP_ECO_SDC) $(TOP_SDC) eco/flat_slack.tcl))
+
+$(LANE_POWER_FLAT)/lane.tsv: $(LANE_POWER_FLAT)/sums/flat.sum
+	$(call power_flat_slack,$(LANE_ECO),$(LANE_POWER_FLAT))
+
+# Slack at the lanes' pins in the top's own timing of the ECO revision,
+# which sees the lanes through their views, for the floors of the lane's
+# port paths
+LANE_POWER_PORTS = $(LANE_POWER)/port_slack
+$(eval $(call input_sum,$(LANE_POWER_PORTS)/sums/ports.sum,$(TOP_ECO)/final.odb $(TOP_ECO)/final.spef $(LANE_ECO_VIEWS)/axinite_lane_slow.lib \
+  $(TOP_ECO_SDC) $(TOP_SDC) $(TOP_SETTINGS)/tree_constraints.tcl eco/port_slack.tcl))
+
+$(LANE_POWER_PORTS)/ports.tsv: $(LANE_POWER_PORTS)/sums/ports.sum
+	PORT_LIBERTY="$(POWER_FLAT_LIBERTY) $(LANE_ECO_VIEWS)/axinite_lane_slow.lib" PORT_DATABASE=$(TOP_ECO)/final.odb \
+	  PORT_RC=$(CHECK_RC) PORT_SPEF=$(TOP_ECO)/final.spef TOP_SETTINGS=$(TOP_SETTINGS) TOP_FLOW_SDC=$(TOP_ECO_SDC) \
+	  PORT_LANES='u_lane*' PORT_OUTPUT=$@ $(OPENROAD_EXE) -exit -no_splash -threads $(POWER_THREADS) eco/port_slack.tcl \
+	  > $(LANE_POWER_PORTS)/port_slack.log 2>&1 || { tail -20 $(LANE_POWER_PORTS)/port_slack.log >&2; exit 1; }
+	grep -E '^(Top setup|Wrote)' $(LANE_POWER_PORTS)/port_slack.log
+
+.PHONY: lane-power lane-power-views
+LANE_POWER_FINAL = $(LANE_POWER)/final.odb $(LANE_POWER)/final.def $(LANE_POWER)/final.v $(LANE_POWER)/final.sdc \
+  $(LANE_POWER)/final.spef $(LANE_POWER)/final.gds
+LANE_POWER_INPUTS = $(LANE_ECO)/final.odb $(LANE_ECO)/final.spef $(LANE_SDC) $(LANE_ECO_SDC) $(LANE_COMMON_SETTINGS) \
+  $(LANE_POWER_FLAT)/lane.tsv $(LANE_POWER_PORTS)/ports.tsv $(POWER_LEAKAGE_TABLE) eco/lane_power.tcl $(POWER_SCRIPTS) $(LANE_SETTINGS)/gds_pins.py
+
+lane-power: $(LANE_POWER_FINAL)
+
+$(eval $(call input_sum,$(LANE_POWER)/sums/power.sum,$(LANE_POWER_INPUTS),$(power_aims) $(POWER_VT)))
+
+# Swap on the ECO revision, then the final report's extraction and the
+# GDS as the ECO's final stage has them
+$(LANE_POWER_FINAL) &: $(LANE_POWER)/sums/power.sum | $(LANE_ECO)/final.odb
+	@echo "Recovering the lane's power"
+	rm -rf $(LANE_POWER_FLOW_HOME)
+	mkdir -p $(LANE_POWER_RESULTS)
+	$(LANE_POWER_FLOW) RUN_SCRIPT=$(CURDIR)/eco/lane_power.tcl RUN_LOG_NAME_STEM=power $(power_aims) \
+	  POWER_BASE_DATABASE=$(CURDIR)/$(LANE_ECO)/final.odb POWER_BASE_SPEF=$(CURDIR)/$(LANE_ECO)/final.spef \
+	  POWER_SDC=$(CURDIR)/$(LANE_ECO_SDC) POWER_FLAT_SLACK=$(CURDIR)/$(LANE_POWER_FLAT)/lane.tsv \
+	  POWER_PORT_SLACK=$(CURDIR)/$(LANE_POWER_PORTS)/ports.tsv POWER_HOLD_CONTROLS=0 \
+	  POWER_LEAKAGE_TABLE=$(CURDIR)/$(POWER_LEAKAGE_TABLE) POWER_DATABASE=$(CURDIR)/$(LANE_POWER_RESULTS)/5_route.odb \
+	  run > $(LANE_POWER)/power.log 2>&1
+	$(call finish_lane_revision,LANE_POWER_FLOW,$(LANE_POWER_RESULTS),$(LANE_POWER))
+	grep -E '^(==|slow:|fast:|Froze|Recovering|Before|After|Power batch|Swapped|Left)' $(LANE_POWER)/power.log
+
+# Views of the lane's power revision for the top, as the ECO's
+LANE_POWER_VIEWS = $(LANE_POWER)/views
+LANE_POWER_LEF = $(LANE_POWER_VIEWS)/axinite_lane.lef
+LANE_POWER_LIBERTY_VIEWS = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_POWER_VIEWS)/axinite_lane_$(corner).lib)
+LANE_POWER_VIEW_INPUTS = $(LANE_POWER)/final.odb $(LANE_POWER)/final.spef $(LANE_SDC) $(LANE_ECO_SDC) $(LANE_COMMON_SETTINGS) \
+  $(LANE_SETTINGS)/view_timing.tcl $(LANE_SETTINGS)/view_abstract.tcl
+
+lane-power-views: $(LANE_POWER_LEF) $(LANE_POWER_LIBERTY_VIEWS)
+
+$(eval $(call input_sum,$(LANE_POWER_VIEWS)/sums/lane_views.sum,$(LANE_POWER_VIEW_INPUTS),$(POWER_VT)))
+
+$(eval $(call lane_revision_views,power revision,LANE_POWER_FLOW,$(LANE_POWER),$(LANE_POWER_VIEWS),$(LANE_POWER_LEF),$(LANE_POWER_LIBERTY_VIEWS)))
+
+# ---------------------------------------------------------------------------
+# Top power revision
+# ---------------------------------------------------------------------------
+
+TOP_POWER = $(BUILD)/top_power
+TOP_POWER_FLOW_HOME = $(TOP_POWER)/flow
+TOP_POWER_RESULTS = $(TOP_POWER_FLOW_HOME)/results/asap7/axinite_top/power
+
+# Run one or more steps of the open flow on the top's power revision, with
+# the views of the lane's power revision
+TOP_POWER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_SETTINGS)/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_POWER_FLOW_HOME) FLOW_VARIANT=power NUM_CORES=$(POWER_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth.v ASAP7_USE_VT="$(POWER_VT)" \
+  TOP_LANE_LEF=$(CURDIR)/$(LANE_POWER_LEF) \
+  TOP_LANE_LIBERTY_SLOW=$(CURDIR)/$(LANE_POWER_VIEWS)/axinite_lane_slow.lib \
+  TOP_LANE_LIBERTY_FAST=$(CURDIR)/$(LANE_POWER_VIEWS)/axinite_lane_fast.lib \
+  TOP_LANE_LIBERTY_TYPICAL=$(CURDIR)/$(LANE_POWER_VIEWS)/axinite_lane_typical.lib \
+  TOP_FLOW_SDC=$(CURDIR)/$(TOP_ECO_SDC) \
+  $(PLACE_ROUTE_SETTINGS)
+
+# Flat slack with the lane's power revision in every lane, for the top's
+# floors
+TOP_POWER_FLAT = $(TOP_POWER)/flat_slack
+$(eval $(call input_sum,$(TOP_POWER_FLAT)/sums/flat.sum,$(TOP_ECO)/final.v $(TOP_ECO)/final.spef $(LANE_POWER)/final.v \
+  $(LANE_POWER)/final.spef $(TOP_ECO_SDC) $(TOP_SDC) eco/flat_slack.tcl))
+
+$(TOP_POWER_FLAT)/top.tsv: $(TOP_POWER_FLAT)/sums/flat.sum
+	$(call power_flat_slack,$(LANE_POWER),$(TOP_POWER_FLAT))
+
+.PHONY: top-power top-power-views
+TOP_POWER_FINAL = $(TOP_POWER)/final.odb $(TOP_POWER)/final.def $(TOP_POWER)/final.v $(TOP_POWER)/final.sdc \
+  $(TOP_POWER)/final.spef $(TOP_POWER)/final.gds
+TOP_POWER_INPUTS = $(TOP_ECO)/final.odb $(TOP_ECO)/final.spef $(TOP_SDC) $(TOP_ECO_SDC) $(TOP_COMMON_SETTINGS) \
+  $(LANE_POWER_LEF) $(LANE_POWER_LIBERTY_VIEWS) $(LANE_POWER)/final.gds $(TOP_SETTINGS)/route.mk \
+  $(TOP_SETTINGS)/tree_constraints.tcl $(TOP_SETTINGS)/final_prepare.tcl tools/route_layers_top.tcl \
+  $(TOP_POWER_FLAT)/top.tsv $(POWER_LEAKAGE_TABLE) eco/top_power.tcl $(POWER_SCRIPTS) \
+  $(TOP_SETTINGS)/gds_merge.py $(LANE_SETTINGS)/gds_pins.py
+
+top-power: $(TOP_POWER_FINAL) $(TOP_POWER)/final_crossing.log
+
+$(eval $(call input_sum,$(TOP_POWER)/sums/power.sum,$(TOP_POWER_INPUTS),$(power_aims) $(POWER_VT)))
+
+# Swap on the ECO revision, then the final report's extraction, and the
+# GDS with the lane's power layout read into its lane cells
+$(TOP_POWER_FINAL) &: $(TOP_POWER)/sums/power.sum | $(TOP_ECO)/final.odb $(LANE_POWER_LEF)
+	@echo "Recovering the top's power"
+	rm -rf $(TOP_POWER_FLOW_HOME)
+	mkdir -p $(TOP_POWER_RESULTS)
+	$(TOP_POWER_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_power.tcl RUN_LOG_NAME_STEM=power $(power_aims) \
+	  POWER_BASE_DATABASE=$(CURDIR)/$(TOP_ECO)/final.odb POWER_BASE_SPEF=$(CURDIR)/$(TOP_ECO)/final.spef \
+	  POWER_FLAT_SLACK=$(CURDIR)/$(TOP_POWER_FLAT)/top.tsv POWER_PORT_SLACK= POWER_HOLD_CONTROLS=1 POWER_LEAKAGE_TABLE=$(CURDIR)/$(POWER_LEAKAGE_TABLE) \
+	  POWER_DATABASE=$(CURDIR)/$(TOP_POWER_RESULTS)/5_route.odb run > $(TOP_POWER)/power.log 2>&1
+	$(call finish_top_revision,TOP_POWER_FLOW,$(TOP_POWER_RESULTS),$(TOP_POWER),$(LANE_POWER))
+	grep -E '^(==|slow:|fast:|Froze|Recovering|Before|After|Power batch|Swapped|Left)' $(TOP_POWER)/power.log
+
+$(TOP_POWER)/final_crossing.log: $(TOP_POWER)/final.def $(TOP_SETTINGS)/check_crossing.py
+	python3 $(TOP_SETTINGS)/check_crossing.py --def $< --lane-lef $(LANE_POWER_LEF) --layer M6 > $@.new 2>&1 || { cat $@.new >&2; exit 1; }
+	mv $@.new $@
+
+# Views of the top's power revision for chip integration, as the ECO's,
+# with the lanes' power views
+TOP_POWER_VIEWS = $(TOP_POWER)/views
+TOP_POWER_LEF = $(TOP_POWER_VIEWS)/axinite_top.lef
+TOP_POWER_LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(TOP_POWER_VIEWS)/axinite_top_$(corner).lib)
+TOP_POWER_VIEW_INPUTS = $(TOP_POWER)/final.odb $(TOP_POWER)/final.spef $(TOP_SDC) $(TOP_ECO_SDC) $(TOP_COMMON_SETTINGS) \
+  $(LANE_POWER_LEF) $(LANE_POWER_LIBERTY_VIEWS) $(TOP_SETTINGS)/view_timing.tcl $(TOP_SETTINGS)/view_abstract.tcl
+
+top-power-views: $(TOP_POWER_LEF) $(TOP_POWER_LIBERTY_VIEWS)
+
+$(eval $(call input_sum,$(TOP_POWER_VIEWS)/sums/top_views.sum,$(TOP_POWER_VIEW_INPUTS),$(POWER_VT)))
+
+$(eval $(call top_revision_views,power revision,TOP_POWER_FLOW,$(TOP_POWER),$(TOP_POWER_VIEWS),$(TOP_POWER_LEF),$(TOP_POWER_LIBERTY_VIEWS)))
+
+# Hand-off views of the power revision, each level in build/views/LEVEL_power/
+VIEW_SOURCE_lane_power = $(LANE_POWER)
+VIEW_SOURCE_top_power = $(TOP_POWER)
+VIEW_MODELS_lane_power = $(LANE_POWER_VIEWS)
+VIEW_MODELS_top_power = $(TOP_POWER_VIEWS)
+
+ifeq ($(GRADE),1188)
+$(call handoff_revision,_power)
+views: $(VIEW_FILES)
+endif
+
+# ---------------------------------------------------------------------------
+# Power revision checks
+# ---------------------------------------------------------------------------
+
+# The ECO revision's targets on the power revision of each level: hold
+# buffers of base and ECO together, SLVT share, data-net slew at every mode
+# and corner, clock slew, flat timing with every lane's power netlist, the
+# lane's band drop and equivalence to the RTL; and that every change
+# against the ECO revision is a swap in place to a higher threshold, with
+# no more SLVT cells than before
+POWER_CHECKS = $(BUILD)/power_checks
+POWER_CHECK_VT = CHECK_VT="$(POWER_VT)"
+POWER_CHECK_FILES = CHECKS=$(POWER_CHECKS) $(POWER_CHECK_VT) \
+  CHECK_LANE_DATABASE=$(LANE_POWER)/final.odb CHECK_LANE_NETLIST=$(LANE_POWER)/final.v CHECK_LANE_SPEF=$(LANE_POWER)/final.spef \
+  CHECK_TOP_DATABASE=$(TOP_POWER)/final.odb CHECK_TOP_NETLIST=$(TOP_POWER)/final.v CHECK_TOP_SPEF=$(TOP_POWER)/final.spef \
+  CHECK_LANE_VIEW_DIRECTORY=$(LANE_POWER_VIEWS) \
+  CHECK_LANE_SDC_func=$(LANE_ECO_SDC:.sdc=_func.sdc) CHECK_LANE_SDC_shift=$(LANE_ECO_SDC:.sdc=_shift.sdc) \
+  CHECK_TOP_SDC_func=$(TOP_ECO_SDC:.sdc=_func.sdc) CHECK_TOP_SDC_shift=$(TOP_ECO_SDC:.sdc=_shift.sdc)
+
+.PHONY: power-checks power-check-changes power-check-hold-buffers power-check-slvt power-check-data-slew \
+  power-check-clock-slew power-check-flat-timing power-check-band-drop power-equivalence
+power-checks:
+	$(call check_levels,power-check,changes hold-buffers slvt data-slew clock-slew flat-timing band-drop)
+	$(MAKE) --no-print-directory power-equivalence
+
+# Every change a swap in place to a higher threshold, and no wire moved
+power-check-changes:
+	$(call check_levels,power-check-changes,$(ECO_LEVELS))
+
+define power_changes_level
+.PHONY: power-check-changes-$(1)
+power-check-changes-$(1):
+	@mkdir -p $(POWER_CHECKS)/changes
+	@python3 -B flow/checks/check_power_changes.py --level $(1) --start $(2)/final.def --power $(3)/final.def \
+	  > $(POWER_CHECKS)/changes/$(1).log 2>&1; status=$$$$?; cat $(POWER_CHECKS)/changes/$(1).log; exit $$$$status
+endef
+$(eval $(call power_changes_level,lane,$(LANE_ECO),$(LANE_POWER)))
+$(eval $(call power_changes_level,top,$(TOP_ECO),$(TOP_POWER)))
+
+power-check-hold-buffers:
+	$(MAKE) --no-print-directory check-hold-buffers $(POWER_CHECK_FILES) CHECK_HOLD_LIMIT=$(ECO_HOLD_LIMIT)
+
+power-check-slvt:
+	$(MAKE) --no-print-directory check-slvt $(POWER_CHECK_FILES)
+
+power-check-band-drop:
+	$(MAKE) --no-print-directory check-band-drop $(POWER_CHECK_FILES)
+
+power-check-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing $(POWER_CHECK_FILES) CHECK_FLAT_LEVELS="lane top"
+
+power-check-data-slew:
+	$(call check_levels,power-check-data-slew,$(ECO_LEVELS))
+
+power-check-data-slew-lane power-check-data-slew-top: CHECK_VT = $(POWER_VT)
+$(eval $(call data_slew_level,power-check-data-slew-lane,lane,LANE,$(LANE_POWER),,$(LANE_ECO_SDC:.sdc=),$(ECO_SLEW_LIMIT),$(POWER_CHECKS)/data_slew))
+$(eval $(call data_slew_level,power-check-data-slew-top,top,TOP,$(TOP_POWER),$$(LANE_POWER_VIEWS)/axinite_lane_$$(corner).lib,$(TOP_ECO_SDC:.sdc=),$(ECO_SLEW_LIMIT),$(POWER_CHECKS)/data_slew))
+
+# Clock slew at every pin of the trees, in each mode at each corner
+power-check-clock-slew:
+	$(call check_levels,power-check-clock-slew,$(ECO_LEVELS))
+
+$(eval $(call revision_clock_slew_level,power-check-clock-slew-lane,lane,LANE_POWER_FLOW,$(LANE_POWER),$(LANE_ECO_SDC:.sdc=),$(POWER_CHECKS)))
+$(eval $(call revision_clock_slew_level,power-check-clock-slew-top,top,TOP_POWER_FLOW,$(TOP_POWER),$(TOP_ECO_SDC:.sdc=),$(POWER_CHECKS)))
+
+# Equivalence of each level's power netlist to the RTL, as the ECO's
+power-equivalence: power-equivalence-lane power-equivalence-top
+
+.PHONY: power-equivalence-lane power-equivalence-top power-equivalence-top-faults
+power-equivalence-lane power-equivalence-top power-equivalence-top-faults: EQUIVALENCE_VT = $(POWER_VT)
+power-equivalence-lane: $(LANE_POWER)/final.odb
+	$(call equivalence_proof,axinite_lane,core_clk,$(LANE_POWER)/final.odb,$(BUILD_REAL)/lane_power/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(LANE_RTL)))
+
+power-equivalence-top: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_POWER_VIEWS)/axinite_lane_slow.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
+power-equivalence-top: $(TOP_POWER)/final.odb
+	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP_POWER)/final.odb,$(BUILD_REAL)/top_power/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+
+power-equivalence: power-equivalence-top-faults
+power-equivalence-top-faults: power-equivalence-top
+	$(call equivalence_faults,$(BUILD_REAL)/top_power/equivalence)
+
+# The power top in two steps, against the synthesized netlist
+.PHONY: power-equivalence-top-synthesis power-equivalence-top-netlists power-equivalence-top-netlists-faults
+power-equivalence: power-equivalence-top-synthesis power-equivalence-top-netlists power-equivalence-top-netlists-faults
+
+power-equivalence-top-synthesis power-equivalence-top-netlists power-equivalence-top-netlists-faults: EQUIVALENCE_VT = $(POWER_VT)
+power-equivalence-top-synthesis power-equivalence-top-netlists: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_POWER_VIEWS)/axinite_lane_slow.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
+power-equivalence-top-synthesis: $(TOP)/synth.v
+	$(call equivalence_synthesis,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(BUILD_REAL)/top_power/synth_equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+
+power-equivalence-top-netlists: $(TOP)/synth.v $(TOP_POWER)/final.odb
+	$(call equivalence_netlists,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(TOP_POWER)/final.odb,$(BUILD_REAL)/top_power/final_netlists)
+
+power-equivalence-top-netlists-faults: power-equivalence-top-netlists
+	$(call equivalence_faults,$(BUILD_REAL)/top_power/final_netlists,$(EQUIVALENCE_NETLIST_FAULTS))
+
+# ---------------------------------------------------------------------------
+# Power revision sign-off
+# ---------------------------------------------------------------------------
+
+# Each level's power revision with its own configuration, lane first, after
+# the ECO revision, then the power checks. The 1,188 MHz grade's whole
+# sign-off takes the power revision too; the 1,250 MHz grade has none.
+LANE_POWER_CONFIG = signoff/axinite_lane_power.toml
+TOP_POWER_CONFIG = signoff/axinite_top_power.toml
+
+.PHONY: signoff-power signoff-lane-power signoff-top-power
+signoff-power: signoff-lane-power signoff-top-power power-checks
+
+signoff-lane-power: lane-power lane-power-views power-check-clock-slew-lane signoff-lane-eco
+	signoff run $(LANE_POWER_CONFIG) $(SIGNOFF_FLAGS) -j $(POWER_THREADS) --out build/signoff/axinite_lane_power
+
+signoff-top-power: top-power power-check-clock-slew-top signoff-lane-power signoff-top-eco
+	signoff run $(TOP_POWER_CONFIG) $(SIGNOFF_FLAGS) -j $(POWER_THREADS) --out build/signoff/axinite_top_power
+
+ifeq ($(GRADE),1188)
+signoff: signoff-power
+endif

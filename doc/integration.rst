@@ -328,6 +328,36 @@ written from them, each corner in a session of its own, with the lanes'
 ECO views inside. Use the base's views for the first samples and the ECO
 revision's for the production stepping.
 
+Power revision
+--------------
+
+The 1,188 MHz grade also has a power revision, made on the ECO revision's
+routed databases by swapping cells to their higher threshold twins in
+place, as the notes *Power revision* describe. ``make views`` writes its views into
+``build/views/top_power/`` and ``build/views/lane_power/``, under the same
+file names. Its pins, outline, clock trees, memories and wiring are the ECO
+revision's, so the abstracts are the same, and only the cells' threshold
+voltages, and with them the timing views and the GDS, differ. It was timed
+with the ECO revision's constraints and keeps at least 10 ps of setup slack
+at each level and in flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Views
+     - Use
+   * - base
+     - ``build/views/top/``, ``build/views/lane/``
+     - first samples
+   * - ECO revision
+     - ``build/views/top_eco/``, ``build/views/lane_eco/``
+     - production stepping
+   * - power revision
+     - ``build/views/top_power/``, ``build/views/lane_power/``
+     - production stepping, with less leakage; same pins and timing targets
+       as the ECO revision
+
 1,250 MHz speed grade
 ---------------------
 
