@@ -1346,7 +1346,9 @@ POWER_VT = LVT SLVT RVT
 # batch on or beside its path sets back a cell that an earlier batch kept.
 # The lane is timed with its test controls free, as its timing views are
 # written, and the top with them held at 0, as its functional mode holds
-# them. Data nets keep 5% of their 120 ps limit, since a wire's slew is known
+# them. At the top, the cells that drive the lanes' inputs, and their
+# drivers, keep their threshold, since the lanes' views limit the slew at
+# those pins to 78 to 110 ps. Data nets keep 5% of their 120 ps limit, since a wire's slew is known
 # exactly here; hold may not fall below the ECO revision's or 8 ps.
 POWER_SETUP_MARGIN = 15
 POWER_FLAT_MARGIN = 13
@@ -1448,7 +1450,7 @@ $(LANE_POWER_FINAL) &: $(LANE_POWER)/sums/power.sum | $(LANE_ECO)/final.odb
 	$(LANE_POWER_FLOW) RUN_SCRIPT=$(CURDIR)/eco/lane_power.tcl RUN_LOG_NAME_STEM=power $(power_aims) \
 	  POWER_BASE_DATABASE=$(CURDIR)/$(LANE_ECO)/final.odb POWER_BASE_SPEF=$(CURDIR)/$(LANE_ECO)/final.spef \
 	  POWER_SDC=$(CURDIR)/$(LANE_ECO_SDC) POWER_FLAT_SLACK=$(CURDIR)/$(LANE_POWER_FLAT)/lane.tsv \
-	  POWER_PORT_SLACK=$(CURDIR)/$(LANE_POWER_PORTS)/ports.tsv POWER_HOLD_CONTROLS=0 \
+	  POWER_PORT_SLACK=$(CURDIR)/$(LANE_POWER_PORTS)/ports.tsv POWER_HOLD_CONTROLS=0 POWER_KEPT_BLOCKS= \
 	  POWER_LEAKAGE_TABLE=$(CURDIR)/$(POWER_LEAKAGE_TABLE) POWER_DATABASE=$(CURDIR)/$(LANE_POWER_RESULTS)/5_route.odb \
 	  run > $(LANE_POWER)/power.log 2>&1
 	$(call finish_lane_revision,LANE_POWER_FLOW,$(LANE_POWER_RESULTS),$(LANE_POWER))
@@ -1518,7 +1520,7 @@ $(TOP_POWER_FINAL) &: $(TOP_POWER)/sums/power.sum | $(TOP_ECO)/final.odb $(LANE_
 	mkdir -p $(TOP_POWER_RESULTS)
 	$(TOP_POWER_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_power.tcl RUN_LOG_NAME_STEM=power $(power_aims) \
 	  POWER_BASE_DATABASE=$(CURDIR)/$(TOP_ECO)/final.odb POWER_BASE_SPEF=$(CURDIR)/$(TOP_ECO)/final.spef \
-	  POWER_FLAT_SLACK=$(CURDIR)/$(TOP_POWER_FLAT)/top.tsv POWER_PORT_SLACK= POWER_HOLD_CONTROLS=1 POWER_LEAKAGE_TABLE=$(CURDIR)/$(POWER_LEAKAGE_TABLE) \
+	  POWER_FLAT_SLACK=$(CURDIR)/$(TOP_POWER_FLAT)/top.tsv POWER_PORT_SLACK= POWER_HOLD_CONTROLS=1 POWER_KEPT_BLOCKS=axinite_lane POWER_LEAKAGE_TABLE=$(CURDIR)/$(POWER_LEAKAGE_TABLE) \
 	  POWER_DATABASE=$(CURDIR)/$(TOP_POWER_RESULTS)/5_route.odb run > $(TOP_POWER)/power.log 2>&1
 	$(call finish_top_revision,TOP_POWER_FLOW,$(TOP_POWER_RESULTS),$(TOP_POWER),$(LANE_POWER))
 	grep -E '^(==|slow:|fast:|Froze|Recovering|Before|After|Power batch|Swapped|Left)' $(TOP_POWER)/power.log

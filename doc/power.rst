@@ -62,10 +62,11 @@ beside the LVT and SLVT ones at every corner, and the procedures of
    times the design again and sets back the batch's cell that saves least
    on each path that falls below a floor, until none does. Where a path
    falls with no cell of the batch on it or on its nets, which happened 20
-   times at the lane and 5 at the top for reasons not found, it sets back
+   times at the lane and 7 at the top for reasons not found, it sets back
    the swap of an earlier batch on that path that saves least. It also sets
    back a cell whose nets pass 95% of the 120 ps slew limit or a
-   capacitance limit, and any on a hold path below the hold floor. A cell
+   capacitance limit, the cells behind a pin over its own Liberty slew
+   limit, and any on a hold path below the hold floor. A cell
    set back may be tried again in a later batch, up to ``POWER_TRIES``
    times in all.
 #. It prints each batch, the leakage left in cells that were set back or
@@ -112,6 +113,12 @@ Settings
    * - ``POWER_OUTPUT_MARGIN``
      - 10 ps
      - the top's functional outputs, as in the ECO
+   * - ``POWER_KEPT_BLOCKS``
+     - lane none, top ``axinite_lane``
+     - the cells that drive a lane's input pins, and their drivers, keep
+       their threshold, since the lane's views limit the slew at those pins
+       to 78 to 110 ps; a first top revision swapped them and passed 21 of
+       these limits by up to 7.2 ps
    * - ``POWER_HOLD_CONTROLS``
      - lane 0, top 1
      - the lane is timed with its test controls free, as its views are

@@ -81,13 +81,61 @@ proc power_twin {master_name} {
   return $twin
 }
 
+# Instances that drive a pin, by name
+proc power_drivers_of {pin} {
+  set names {}
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return {}
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -quiet -of_objects $driver]
+    if {$inst ne ""} {
+      lappend names [get_full_name $inst]
+    }
+  }
+  return $names
+}
+
+# Cells that drive an input pin of the blocks whose masters match
+# POWER_KEPT_BLOCKS, and the cells that drive those. A lane's timing view
+# limits the slew at its input pins to 78 to 110 ps, below the 120 ps of
+# the constraints, and these cells keep the slew there as it is.
+proc power_block_drivers {} {
+  set kept {}
+  if {![info exists ::env(POWER_KEPT_BLOCKS)] || $::env(POWER_KEPT_BLOCKS) eq ""} {
+    return $kept
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::env(POWER_KEPT_BLOCKS) [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      foreach driver [power_drivers_of $pin] {
+        dict set kept $driver 1
+        foreach input [get_pins -quiet -of_objects [get_cells $driver] -filter "direction == input"] {
+          foreach upstream [power_drivers_of $input] {
+            dict set kept $upstream 1
+          }
+        }
+      }
+    }
+  }
+  puts "Kept [dict size $kept] cells that drive the inputs of $::env(POWER_KEPT_BLOCKS) or their drivers"
+  return $kept
+}
+
 # Cells that may be swapped: every cell that the freeze left free, but
-# fill, taps and decaps, that has a twin
+# fill, taps, decaps and the drivers of the kept blocks, that has a twin
 proc power_candidates {} {
   set candidates {}
+  set kept [power_block_drivers]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$inst isDoNotTouch] || [$master isFiller] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[dict exists $kept [$inst getName]]} {
       continue
     }
     if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
@@ -326,6 +374,34 @@ proc power_slew_misses {swapped target} {
   return [dict keys $misses]
 }
 
+# Drivers of pins over their slew limit, the lowest of the constraints'
+# and the Liberty's, and the cells that drive those
+proc power_slew_limit_misses {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set cells {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet [lindex $line 0]]
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [power_drivers_of $pin] {
+      dict set cells $driver 1
+      foreach input [get_pins -quiet -of_objects [get_cells $driver] -filter "direction == input"] {
+        foreach upstream [power_drivers_of $input] {
+          dict set cells $upstream 1
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
 # Drivers of pins over their capacitance limit
 proc power_capacitance_misses {} {
   with_output_to_variable text {report_check_types -max_capacitance -violators}
@@ -358,6 +434,34 @@ proc power_settle {floors hold_floor} {
     if {[dict exists $swapped $name]} {
       power_set_back $name
       incr set_back
+    }
+  }
+
+  # Slew over a pin's own limit, set back the batch's cells behind it, or
+  # else an earlier batch's
+  set misses [power_slew_limit_misses]
+  if {[llength $misses] > 0} {
+    set found 0
+    foreach name $misses {
+      if {[dict exists $swapped $name]} {
+        power_set_back $name
+        incr set_back
+        set found 1
+      }
+    }
+    if {!$found} {
+      foreach name $misses {
+        if {[dict exists $::power_kept $name]} {
+          replace_cell $name [lindex [dict get $::power_kept $name] 0]
+          dict unset ::power_kept $name
+          dict incr ::power_refused $name
+          puts "Set back $name, kept by an earlier batch, for a slew over its limit"
+          incr set_back
+        }
+      }
+    }
+    if {[llength [power_slew_limit_misses]] > 0} {
+      utl::error FLW 389 "Fault: a slew stays over its limit after the batch's swaps behind it were set back."
     }
   }
 
