@@ -401,6 +401,26 @@ and area the standard-cell area with taps, memories excluded.
      - 0
      - as ``release_3``
      - 741231c, clean clone
+   * - ``lane_power_1``
+     - lane
+     - 1,188 MHz power revision, sign-off, SIGNOFF PASS
+     - +18.2 (flat +14.9)
+     - 0
+     - +8.8
+     -
+     - 0
+     - 4,023.5
+     - 2f1da34
+   * - ``top_power_1``
+     - top
+     - 1,188 MHz power revision, sign-off, SIGNOFF PASS
+     - +18.0 (flat +13.1)
+     - 0
+     - +7.2
+     -
+     - 0
+     - 3,959.5
+     - 2f1da34
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -421,7 +441,9 @@ with ``eco_summary_1.rst``. At 1,250 MHz: ``grade1250_1.rst``
 ``equivalence_2.rst``, ``release_2.rst``, and ``eco1250_1.rst``
 (``top_eco1250_a``, ``lane_eco1250_1`` and ``top_eco1250_1``, with
 ``eco1250_signoff_1_report.txt`` and ``eco_summary_1250_1.rst``),
-``release_3.rst``, ``mutants_top_2.rst`` and ``release_4.rst``.
+``release_3.rst``, ``mutants_top_2.rst``, ``release_4.rst`` and
+``power_1.rst`` (``lane_power_1`` and ``top_power_1``, with
+``power_signoff_1_report.txt``).
 ``lane_synth_1`` is the RTL's first synthesis, with its own constraints and
 no scan: 13,024 cells against the planned 26,000, which the specification
 corrects. ``signoff.csv`` holds the figures that sign-off's record check

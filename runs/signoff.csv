@@ -57,6 +57,20 @@ axinite_lane_eco,setup_slack_ns,0.034372
 axinite_lane_eco,synth_cells,20632
 axinite_lane_eco,timed_endpoints,18204
 axinite_lane_eco,wire_length_um,199035
+axinite_lane_power,bench_cost_return_cycles,28
+axinite_lane_power,bench_cu_cycles,1536
+axinite_lane_power,cell_area_um2,4023.45
+axinite_lane_power,core_area_um2,18581.9
+axinite_lane_power,die_area_um2,18895.7
+axinite_lane_power,excepted_endpoints,0
+axinite_lane_power,exceptions,4
+axinite_lane_power,hold_slack_ns,0.008833
+axinite_lane_power,period_ns,0.84175
+axinite_lane_power,power_mw,42.1651
+axinite_lane_power,setup_slack_ns,0.01818
+axinite_lane_power,synth_cells,20632
+axinite_lane_power,timed_endpoints,18204
+axinite_lane_power,wire_length_um,199035
 axinite_top,bench_cost_return_cycles,28
 axinite_top,bench_cu_cycles,1536
 axinite_top,cell_area_um2,3918.81
@@ -119,3 +133,18 @@ axinite_top_eco,setup_slack_ns,0.055571
 axinite_top_eco,synth_cells,17145
 axinite_top_eco,timed_endpoints,27030
 axinite_top_eco,wire_length_um,314112
+axinite_top_power,bench_cost_return_cycles,28
+axinite_top_power,bench_cu_cycles,1536
+axinite_top_power,cell_area_um2,3959.48
+axinite_top_power,core_area_um2,99653.3
+axinite_top_power,die_area_um2,100386
+axinite_top_power,excepted_endpoints,2002
+axinite_top_power,exceptions,10
+axinite_top_power,hold_slack_ns,0.007171
+axinite_top_power,max_delays_ns,10.8417
+axinite_top_power,period_ns,0.84175
+axinite_top_power,power_mw,200.758
+axinite_top_power,setup_slack_ns,0.018014
+axinite_top_power,synth_cells,17145
+axinite_top_power,timed_endpoints,27030
+axinite_top_power,wire_length_um,314112
