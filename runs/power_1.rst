@@ -294,6 +294,14 @@ top. ``runs/power_signoff_1_report.txt`` holds the verdicts::
     SIGNOFF PASS axinite_lane_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS axinite_top_power: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+Rebuild
+-------
+
+A fresh clone of commit de7c452, with the base and ECO revisions' build
+folders copied in, ran ``make lane-power lane-power-views top-power
+top-power-views`` from an empty environment in about 8 minutes, and its
+DEFs and netlists of both levels equal this record's byte for byte.
+
 Not run
 -------
 
