@@ -29,7 +29,8 @@ the final netlist and the extracted parasitics. Each window memory counts
 counts each lane at the lane's own sign-off figure.
 
 Most of the leakage is in the memories: 90% of the lane's and 81% of the
-top's, lanes included. The run record *power_1* gives the breakdown by cell
+top's. The lanes add nothing to the top's leakage figure, since their
+power enters the top's total as each lane's own figure. The run record *power_1* gives the breakdown by cell
 group and threshold voltage and the most that a swap can save, which
 ``eco/power_breakdown.py`` computes from a sign-off run's instance table.
 

@@ -59,10 +59,10 @@ alone, without the added macro power):
      - Lane leakage (mW, share)
      - Top cells
      - Top leakage (mW, share)
-   * - memories (top: memories and lanes)
+   * - memories (the lanes' own power counts only in the top's total)
      - 4
      - 0.5156, 90.1%
-     - 6
+     - 2, and 4 lanes at 0
      - 0.2578, 81.0%
    * - other logic, SLVT
      - 3,121
