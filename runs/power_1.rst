@@ -307,5 +307,5 @@ Not run
 
 The clean-checkout ``make release`` of the ten configurations, which
 declares release 1.4, was not run for this record. ``.ci/run`` passed on
-commit b82518e in 755 s, before the top's fix of commit 2f1da34, which CI
-does not reach.
+commit b82518e in 755 s and on commit 34c47f7, which has the top's fix, in
+760 s; CI does not reach the power revision's stages.
