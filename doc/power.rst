@@ -63,8 +63,11 @@ beside the LVT and SLVT ones at every corner, and the procedures of
    times the design again and sets back the batch's cell that saves least
    on each path that falls below a floor, until none does. Where a path
    falls with no cell of the batch on it or on its nets, which happened 20
-   times at the lane and 7 at the top for reasons not found, it sets back
-   the swap of an earlier batch on that path that saves least. It also sets
+   times at the lane and 7 at the top, it sets back the swap of an earlier
+   batch on that path that saves least. Such a fall comes from a side
+   input: the timer gives a cell's output the worst slew of all its inputs,
+   so a slower slew on an input that the path does not use, from a swap
+   one or two cells back, slows the path's next cell. It also sets
    back a cell whose nets pass 95% of the 120 ps slew limit or a
    capacitance limit, the cells behind a pin over its own Liberty slew
    limit, and any on a hold path below the hold floor. A cell

@@ -149,11 +149,19 @@ Four faults were found and fixed on the way:
   pins on paths through each port at the top's own slack there
   (``eco/port_slack.tcl``; 316 pins raised).
 - Pins fell below their floors with no cell of the batch on or beside
-  their worst path, by up to 4 ps, which the per-path set-back could not
-  explain. The stage now sets back, in that case, the swap of an earlier
-  batch on the path with the smallest saving (20 such set-backs at the
-  lane, 7 at the top, one of them for a pin that had fallen to -1.3 ps on
-  the reset path into the lanes). The cause was not found.
+  their worst path, by up to 4 ps. The stage sets back, in that case, the
+  swap of an earlier batch on the path with the smallest saving (20 such
+  set-backs at the lane, 7 at the top, one of them for a pin that had
+  fallen to -1.3 ps on the reset path into the lanes). A scratch copy of
+  the lane's stage, stopped at the first such fall (``_26793_/A1`` at
+  13.84 ps against 15.00 ps in batch 3), showed the cause: setting the
+  whole batch back restored 15.08 ps, and a bisection of the batch found
+  the full adder ``_26902_`` (SLVT to LVT), which drives ``_31965_/CI``;
+  ``_31965_/SN`` drives ``_31968_/A``, a side input of a full adder on the
+  path. The timer gives a cell's output the worst slew of all its inputs,
+  so the slower slew on that side input slowed the path. Setting back the
+  batch's drivers of the path cells' side inputs, one and two cells back,
+  would keep those swaps in the batch; the stage does not do so yet.
 - The first top revision that sign-off judged, made with the lane's
   revision of this record, failed its electrical check: 21 lane input pins
   over the slew limit of the lane's view (78 to 110 ps, below the
