@@ -8,6 +8,28 @@ import sys
 
 FLAVOUR = re.compile(r"^(.+_ASAP7_75t_)(SL|L|R)$")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
+DRIVE = re.compile(r"^(.+?)x(p\d+|\d+p\d+|\d+)f?_ASAP7_75t_(SL|L|R)$")
+
+
+def drive_of(cell):
+    """Family and drive strength of a cell: BUFx12f gives BUF and 12,
+    NAND2xp33 gives NAND2 and 0.33"""
+    match = DRIVE.match(cell)
+    if match is None:
+        return None, None
+    text = match.group(2)
+    value = float("0." + text[1:]) if text.startswith("p") else float(text.replace("p", "."))
+    return (match.group(1), match.group(3)), value
+
+
+def smallest_twins(leakage_table):
+    """Smallest drive of each family and flavour in the libraries, and its cell"""
+    smallest = {}
+    for cell in leakage_table:
+        family, drive = drive_of(cell)
+        if family is not None and (family not in smallest or drive < smallest[family][0]):
+            smallest[family] = (drive, cell)
+    return smallest
 
 
 def group_of(instance, cell):
@@ -46,6 +68,8 @@ def main():
     groups = {}
     totals = {"internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.0}
     bound = 0.0
+    smallest = smallest_twins(leakage_table)
+    reach = {"cells": 0, "internal": 0.0, "leakage": 0.0, "leakage_saving": 0.0}
     with open(arguments.instances) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             instance, cell = row["instance"], row["cell"]
@@ -68,6 +92,20 @@ def main():
                     sys.exit(f"Fault: no leakage for {cell} or {twin}")
                 bound += values["leakage"] * (1.0 - leakage_table[twin] / leakage_table[cell])
 
+            # Reach of a downsizing: a free cell with a smaller twin of its
+            # family and flavour, whose leakage falls as the table's ratio
+            if key[0] in ("hold buffers", "other logic"):
+                family, drive = drive_of(cell)
+                if family is None or family not in smallest:
+                    sys.exit(f"Fault: no drive strength for {cell}")
+                least, least_cell = smallest[family]
+                if drive > least:
+                    reach["cells"] += 1
+                    for name in ("internal", "leakage"):
+                        reach[name] += values[name]
+                    reach["leakage_saving"] += values["leakage"] * (
+                        1.0 - leakage_table[least_cell] / leakage_table[cell])
+
     if totals["total"] == 0.0:
         sys.exit("Fault: no power in the table")
     print(f"Total {totals['total']:.3f} mW: internal {totals['internal']:.3f}, switching {totals['switching']:.3f}, "
@@ -80,6 +118,10 @@ def main():
               f"{100.0 * entry['leakage'] / totals['leakage']:>9.1f}% {entry['total']:>9.3f}")
     print(f"Largest leakage saving by swapping every free cell to RVT: {bound:.4f} mW "
           f"({100.0 * bound / totals['leakage']:.1f}% of the leakage)")
+    print(f"Free cells with a smaller twin: {reach['cells']}, their internal power {reach['internal']:.3f} mW "
+          f"and leakage {reach['leakage']:.4f} mW")
+    print(f"Largest leakage saving by downsizing each of them to its smallest twin: "
+          f"{reach['leakage_saving']:.4f} mW ({100.0 * reach['leakage_saving'] / totals['leakage']:.1f}% of the leakage)")
 
 
 if __name__ == "__main__":
