@@ -107,9 +107,54 @@ level, because the memories' leakage, which nothing here changes, is 90%
 and 81% of the figure.
 
 Internal and switching power are 96% of the standard cells' power. A
-downsizing would lower them only on the cells that it shrinks and the nets
-that they drive, and it needs ECO placement and routing of each touched
-net. It was not attempted in this revision.
+downsizing would lower a cell's own internal power and leakage, and the
+switching power of the net that feeds it by its input pin's share of that
+net's load, and it needs ECO placement and routing of each touched net.
+``eco/power_breakdown.py`` gives its reach from the same tables: the free
+cells (hold buffers and other logic) that have a smaller twin of the same
+family and threshold voltage in the libraries, and the leakage that each
+would save at its smallest twin, by the typical corner's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Downsizing reach
+     - Lane, ECO
+     - Lane, power
+     - Top, ECO
+     - Top, power
+   * - free cells with a smaller twin
+     - 9,051
+     - 9,051
+     - 9,592
+     - 9,592
+   * - their internal power (mW)
+     - 0.676
+     - 0.595
+     - 0.461
+     - 0.391
+   * - their leakage (mW)
+     - 0.0176
+     - 0.0060
+     - 0.0286
+     - 0.0047
+   * - largest leakage saving (mW, share of leakage)
+     - 0.0107, 1.9%
+     - 0.0033, 0.6%
+     - 0.0197, 6.2%
+     - 0.0035, 1.2%
+
+On the power revision, downsizing every such cell to its smallest twin
+would save at most 0.6% (lane) and 1.2% (top) more of the leakage, and at
+most the cells' whole internal power, 0.595 mW (1.4% of the lane's total)
+and 0.391 mW (0.2% of the top's), besides their input pins' share of the
+switching power; a real downsizing keeps most of that internal power,
+since a smaller cell still switches its load. It cannot bring the leakage
+near the 30% aim, and for the total it would cost an ECO placement and
+routing of thousands of nets on a closed layout. It was therefore not attempted in this revision; the
+figures come from the tables of ``lane_power_1``, ``top_power_1`` and the
+ECO revision's sign-off runs, read again by the script at commit
+25fa4d9.
 
 The recovery
 ------------
