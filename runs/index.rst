@@ -421,6 +421,16 @@ and area the standard-cell area with taps, memories excluded.
      - 0
      - 3,959.5
      - 2f1da34
+   * - ``release_5``
+     - both, both grades
+     - release 1.4, SIGNOFF PASS x10
+     - as ``release_4``, ``lane_power_1`` and ``top_power_1``
+     - 0
+     - as those
+     -
+     - 0
+     - as those
+     - 4bc5ca8, clean clone
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -443,7 +453,7 @@ with ``eco_summary_1.rst``. At 1,250 MHz: ``grade1250_1.rst``
 ``eco1250_signoff_1_report.txt`` and ``eco_summary_1250_1.rst``),
 ``release_3.rst``, ``mutants_top_2.rst``, ``release_4.rst`` and
 ``power_1.rst`` (``lane_power_1`` and ``top_power_1``, with
-``power_signoff_1_report.txt``).
+``power_signoff_1_report.txt``) and ``release_5.rst``.
 ``lane_synth_1`` is the RTL's first synthesis, with its own constraints and
 no scan: 13,024 cells against the planned 26,000, which the specification
 corrects. ``signoff.csv`` holds the figures that sign-off's record check
