@@ -709,11 +709,13 @@ check-band-drop:
 
 # Flat timing of the top with every lane instance's netlist and parasitics,
 # in both modes at the slow and fast corners, worst paths in the reports.
-# CHECK_FLAT_LEVELS = lane times the lane alone the same way.
+# CHECK_FLAT_LEVELS = lane times the lane alone the same way. Setup must
+# keep CHECK_SETUP_FLOOR ps, hold 0.
 CHECK_FLAT_LEVELS = top
 CHECK_FLAT_MODES = func shift
 CHECK_FLAT_CORNERS = slow fast
 CHECK_FLAT_PATHS = 20
+CHECK_SETUP_FLOOR = 0
 CHECK_FLAT_lane = CHECK_TOP=axinite_lane CHECK_NETLISTS="$(CHECK_LANE_NETLIST)" CHECK_SPEF=$(CHECK_LANE_SPEF) CHECK_BLOCK_SPEF=""
 CHECK_FLAT_top = CHECK_TOP=axinite_top CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)" CHECK_SPEF=$(CHECK_TOP_SPEF) \
   CHECK_BLOCK_SPEF="$(foreach lane,u_lane0 u_lane1 u_lane2 u_lane3,$(lane) $(CHECK_LANE_SPEF))"
@@ -729,7 +731,8 @@ check-flat-timing-$(1):
 	$$(foreach mode,$$(CHECK_FLAT_MODES),$$(foreach corner,$$(CHECK_FLAT_CORNERS),\
 	  $$(CHECK_FLAT_$(1)) CHECK_MODE=$$(mode) CHECK_CORNER=$$(corner) CHECK_SDC=$$(CHECK_$(2)_SDC_$$(mode)) \
 	    CHECK_LIBERTY="$$(call check_liberty,$$(corner),$(2))" CHECK_LEF="$$(CHECK_LEF)" CHECK_RC=$$(CHECK_RC) \
-	    CHECK_PATHS=$$(CHECK_FLAT_PATHS) CHECK_REPORT=$(CHECKS)/flat_timing/$(1)_$$(mode)_$$(corner).txt \
+	    CHECK_PATHS=$$(CHECK_FLAT_PATHS) CHECK_SETUP_FLOOR=$$(CHECK_SETUP_FLOOR) \
+	    CHECK_REPORT=$(CHECKS)/flat_timing/$(1)_$$(mode)_$$(corner).txt \
 	    $$(CHECK_SESSION) flow/checks/check_flat_timing.tcl > $(CHECKS)/flat_timing/$(1)_$$(mode)_$$(corner).log 2>&1 \
 	    || failed=1; \
 	  grep -v -E '^(read |generated-by|\[INFO|\[WARNING|wrote |  [^ ]+$$$$)' $(CHECKS)/flat_timing/$(1)_$$(mode)_$$(corner).log;)) \
@@ -1673,4 +1676,592 @@ signoff-top-power: top-power power-check-clock-slew-top signoff-lane-power signo
 
 ifeq ($(GRADE),1188)
 signoff: signoff-power
+endif
+
+# ===========================================================================
+# Spare revision
+# ===========================================================================
+
+# The spare revision of the 1,188 MHz grade places clusters of spare cells
+# on each level's routed power revision, in the fill's space, and routes
+# their tie nets alone, so that a later logic fix can be made in metal. No
+# other cell moves and no other net is laid on purpose. The reach is the
+# distance in x plus y from any register to a cluster that a fix can
+# afford at the slow corner; where the logic around a lattice point is
+# denser than the factor times the mean, the point gets two clusters.
+SPARE_THREADS = 4
+SPARE_REACH = 13.5
+SPARE_STEP_SHARE = 0.8
+SPARE_DENSE_FACTOR_lane = 0.6
+SPARE_DENSE_FACTOR_top = 3.0
+SPARE_VT = R
+SPARE_PADDING = 1
+spare_aims = SPARE_REACH=$(SPARE_REACH) SPARE_STEP_SHARE=$(SPARE_STEP_SHARE) SPARE_DENSE_FACTOR=$(SPARE_DENSE_FACTOR_$(1)) \
+  SPARE_VT=$(SPARE_VT) SPARE_PADDING=$(SPARE_PADDING)
+SPARE_SCRIPTS = eco/eco_steps.tcl eco/power_steps.tcl eco/spare_steps.tcl
+
+# ---------------------------------------------------------------------------
+# Lane spare revision
+# ---------------------------------------------------------------------------
+
+LANE_SPARE = $(BUILD)/lane_spare
+LANE_SPARE_FLOW_HOME = $(LANE_SPARE)/flow
+LANE_SPARE_RESULTS = $(LANE_SPARE_FLOW_HOME)/results/asap7/axinite_lane/spare
+
+# Run one or more steps of the open flow on the lane's spare revision
+LANE_SPARE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(LANE_SETTINGS)/config.mk \
+  WORK_HOME=$(CURDIR)/$(LANE_SPARE_FLOW_HOME) FLOW_VARIANT=spare NUM_CORES=$(SPARE_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(LANE)/synth.v ASAP7_USE_VT="$(POWER_VT)" \
+  $(PLACE_ROUTE_SETTINGS)
+
+.PHONY: lane-spare lane-spare-views
+LANE_SPARE_FINAL = $(LANE_SPARE)/final.odb $(LANE_SPARE)/final.def $(LANE_SPARE)/final.v $(LANE_SPARE)/final.sdc \
+  $(LANE_SPARE)/final.spef $(LANE_SPARE)/final.gds
+LANE_SPARE_INPUTS = $(LANE_POWER)/final.odb $(LANE_POWER)/final.spef $(LANE_SDC) $(LANE_ECO_SDC) $(LANE_COMMON_SETTINGS) \
+  eco/lane_spare.tcl $(SPARE_SCRIPTS) $(LANE_SETTINGS)/gds_pins.py
+
+lane-spare: $(LANE_SPARE_FINAL)
+
+$(eval $(call input_sum,$(LANE_SPARE)/sums/spare.sum,$(LANE_SPARE_INPUTS),$(call spare_aims,lane) $(POWER_VT)))
+
+# Clusters and tie nets on the power revision, then fill, the final
+# report's extraction and the GDS as the other revisions have them
+$(LANE_SPARE_FINAL) &: $(LANE_SPARE)/sums/spare.sum | $(LANE_POWER)/final.odb
+	@echo "Placing the lane's spare cells"
+	rm -rf $(LANE_SPARE_FLOW_HOME)
+	mkdir -p $(LANE_SPARE_RESULTS)
+	$(LANE_SPARE_FLOW) RUN_SCRIPT=$(CURDIR)/eco/lane_spare.tcl RUN_LOG_NAME_STEM=spare $(call spare_aims,lane) \
+	  SPARE_BASE_DATABASE=$(CURDIR)/$(LANE_POWER)/final.odb SPARE_BASE_SPEF=$(CURDIR)/$(LANE_POWER)/final.spef \
+	  SPARE_SDC=$(CURDIR)/$(LANE_ECO_SDC) SPARE_DATABASE=$(CURDIR)/$(LANE_SPARE_RESULTS)/5_route.odb \
+	  run > $(LANE_SPARE)/spare.log 2>&1
+	$(call finish_lane_revision,LANE_SPARE_FLOW,$(LANE_SPARE_RESULTS),$(LANE_SPARE))
+	grep -E '^(==|slow:|fast:|Froze|Register|Spare|Placed|Routed|Against)' $(LANE_SPARE)/spare.log
+
+# Views of the lane's spare revision for the top, as the power revision's
+LANE_SPARE_VIEWS = $(LANE_SPARE)/views
+LANE_SPARE_LEF = $(LANE_SPARE_VIEWS)/axinite_lane.lef
+LANE_SPARE_LIBERTY_VIEWS = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_SPARE_VIEWS)/axinite_lane_$(corner).lib)
+LANE_SPARE_VIEW_INPUTS = $(LANE_SPARE)/final.odb $(LANE_SPARE)/final.spef $(LANE_SDC) $(LANE_ECO_SDC) $(LANE_COMMON_SETTINGS) \
+  $(LANE_SETTINGS)/view_timing.tcl $(LANE_SETTINGS)/view_abstract.tcl
+
+lane-spare-views: $(LANE_SPARE_LEF) $(LANE_SPARE_LIBERTY_VIEWS)
+
+$(eval $(call input_sum,$(LANE_SPARE_VIEWS)/sums/lane_views.sum,$(LANE_SPARE_VIEW_INPUTS),$(POWER_VT)))
+
+$(eval $(call lane_revision_views,spare revision,LANE_SPARE_FLOW,$(LANE_SPARE),$(LANE_SPARE_VIEWS),$(LANE_SPARE_LEF),$(LANE_SPARE_LIBERTY_VIEWS)))
+
+# ---------------------------------------------------------------------------
+# Top spare revision
+# ---------------------------------------------------------------------------
+
+TOP_SPARE = $(BUILD)/top_spare
+TOP_SPARE_FLOW_HOME = $(TOP_SPARE)/flow
+TOP_SPARE_RESULTS = $(TOP_SPARE_FLOW_HOME)/results/asap7/axinite_top/spare
+
+# Run one or more steps of the open flow on the top's spare revision, with
+# the views of the lane's spare revision
+TOP_SPARE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_SETTINGS)/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_SPARE_FLOW_HOME) FLOW_VARIANT=spare NUM_CORES=$(SPARE_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth.v ASAP7_USE_VT="$(POWER_VT)" \
+  TOP_LANE_LEF=$(CURDIR)/$(LANE_SPARE_LEF) \
+  TOP_LANE_LIBERTY_SLOW=$(CURDIR)/$(LANE_SPARE_VIEWS)/axinite_lane_slow.lib \
+  TOP_LANE_LIBERTY_FAST=$(CURDIR)/$(LANE_SPARE_VIEWS)/axinite_lane_fast.lib \
+  TOP_LANE_LIBERTY_TYPICAL=$(CURDIR)/$(LANE_SPARE_VIEWS)/axinite_lane_typical.lib \
+  TOP_FLOW_SDC=$(CURDIR)/$(TOP_ECO_SDC) \
+  $(PLACE_ROUTE_SETTINGS)
+
+.PHONY: top-spare top-spare-views
+TOP_SPARE_FINAL = $(TOP_SPARE)/final.odb $(TOP_SPARE)/final.def $(TOP_SPARE)/final.v $(TOP_SPARE)/final.sdc \
+  $(TOP_SPARE)/final.spef $(TOP_SPARE)/final.gds
+TOP_SPARE_INPUTS = $(TOP_POWER)/final.odb $(TOP_POWER)/final.spef $(TOP_SDC) $(TOP_ECO_SDC) $(TOP_COMMON_SETTINGS) \
+  $(LANE_SPARE_LEF) $(LANE_SPARE_LIBERTY_VIEWS) $(LANE_SPARE)/final.gds $(TOP_SETTINGS)/route.mk \
+  $(TOP_SETTINGS)/tree_constraints.tcl $(TOP_SETTINGS)/route_prepare.tcl $(TOP_SETTINGS)/final_prepare.tcl \
+  tools/route_layers_top.tcl eco/top_spare.tcl $(SPARE_SCRIPTS) $(TOP_SETTINGS)/gds_merge.py $(LANE_SETTINGS)/gds_pins.py
+
+top-spare: $(TOP_SPARE_FINAL) $(TOP_SPARE)/final_crossing.log
+
+$(eval $(call input_sum,$(TOP_SPARE)/sums/spare.sum,$(TOP_SPARE_INPUTS),$(call spare_aims,top) $(POWER_VT)))
+
+# Clusters and tie nets on the power revision, then the final report's
+# extraction, and the GDS with the lane's spare layout read into its lane
+# cells
+$(TOP_SPARE_FINAL) &: $(TOP_SPARE)/sums/spare.sum | $(TOP_POWER)/final.odb $(LANE_SPARE_LEF)
+	@echo "Placing the top's spare cells"
+	rm -rf $(TOP_SPARE_FLOW_HOME)
+	mkdir -p $(TOP_SPARE_RESULTS)
+	$(TOP_SPARE_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_spare.tcl RUN_LOG_NAME_STEM=spare $(call spare_aims,top) \
+	  SPARE_BASE_DATABASE=$(CURDIR)/$(TOP_POWER)/final.odb SPARE_BASE_SPEF=$(CURDIR)/$(TOP_POWER)/final.spef \
+	  SPARE_DATABASE=$(CURDIR)/$(TOP_SPARE_RESULTS)/5_route.odb run > $(TOP_SPARE)/spare.log 2>&1
+	$(call finish_top_revision,TOP_SPARE_FLOW,$(TOP_SPARE_RESULTS),$(TOP_SPARE),$(LANE_SPARE))
+	grep -E '^(==|slow:|fast:|Froze|Register|Spare|Placed|Routed|Against)' $(TOP_SPARE)/spare.log
+
+$(TOP_SPARE)/final_crossing.log: $(TOP_SPARE)/final.def $(TOP_SETTINGS)/check_crossing.py
+	python3 $(TOP_SETTINGS)/check_crossing.py --def $< --lane-lef $(LANE_SPARE_LEF) --layer M6 > $@.new 2>&1 || { cat $@.new >&2; exit 1; }
+	mv $@.new $@
+
+# Views of the top's spare revision for chip integration, with the lanes'
+# spare views
+TOP_SPARE_VIEWS = $(TOP_SPARE)/views
+TOP_SPARE_LEF = $(TOP_SPARE_VIEWS)/axinite_top.lef
+TOP_SPARE_LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(TOP_SPARE_VIEWS)/axinite_top_$(corner).lib)
+TOP_SPARE_VIEW_INPUTS = $(TOP_SPARE)/final.odb $(TOP_SPARE)/final.spef $(TOP_SDC) $(TOP_ECO_SDC) $(TOP_COMMON_SETTINGS) \
+  $(LANE_SPARE_LEF) $(LANE_SPARE_LIBERTY_VIEWS) $(TOP_SETTINGS)/view_timing.tcl $(TOP_SETTINGS)/view_abstract.tcl
+
+top-spare-views: $(TOP_SPARE_LEF) $(TOP_SPARE_LIBERTY_VIEWS)
+
+$(eval $(call input_sum,$(TOP_SPARE_VIEWS)/sums/top_views.sum,$(TOP_SPARE_VIEW_INPUTS),$(POWER_VT)))
+
+$(eval $(call top_revision_views,spare revision,TOP_SPARE_FLOW,$(TOP_SPARE),$(TOP_SPARE_VIEWS),$(TOP_SPARE_LEF),$(TOP_SPARE_LIBERTY_VIEWS)))
+
+# Hand-off views of the spare revision, each level in build/views/LEVEL_spare/
+VIEW_SOURCE_lane_spare = $(LANE_SPARE)
+VIEW_SOURCE_top_spare = $(TOP_SPARE)
+VIEW_MODELS_lane_spare = $(LANE_SPARE_VIEWS)
+VIEW_MODELS_top_spare = $(TOP_SPARE_VIEWS)
+
+ifeq ($(GRADE),1188)
+$(call handoff_revision,_spare)
+views: $(VIEW_FILES)
+endif
+
+# Spare maps of both levels for the integration notes, written from the
+# spare revisions' DEFs
+.PHONY: doc-spare-map
+doc-spare-map: $(LANE_SPARE)/final.def $(TOP_SPARE)/final.def
+	python3 -B eco/spare_map.py --def $(LANE_SPARE)/final.def --level lane --output doc/spare_map_lane.rst
+	python3 -B eco/spare_map.py --def $(TOP_SPARE)/final.def --level top --output doc/spare_map_top.rst
+
+# ---------------------------------------------------------------------------
+# Spare revision checks
+# ---------------------------------------------------------------------------
+
+# The power revision's targets on the spare revision of each level, with
+# setup kept at 10 ps or more in flat timing, the lane's utilization
+# within one point of its 52%, the scan chains and the four-state check
+# on the spare netlists, and equivalence to the RTL with the spare cells
+# in the netlists
+SPARE_CHECKS = $(BUILD)/spare_checks
+SPARE_SETUP_FLOOR = 10
+SPARE_UTILIZATION_TOLERANCE = 1
+SPARE_CHECK_FILES = CHECKS=$(SPARE_CHECKS) $(POWER_CHECK_VT) \
+  CHECK_LANE_DATABASE=$(LANE_SPARE)/final.odb CHECK_LANE_NETLIST=$(LANE_SPARE)/final.v CHECK_LANE_SPEF=$(LANE_SPARE)/final.spef \
+  CHECK_TOP_DATABASE=$(TOP_SPARE)/final.odb CHECK_TOP_NETLIST=$(TOP_SPARE)/final.v CHECK_TOP_SPEF=$(TOP_SPARE)/final.spef \
+  CHECK_LANE_VIEW_DIRECTORY=$(LANE_SPARE_VIEWS) \
+  CHECK_LANE_SDC_func=$(LANE_ECO_SDC:.sdc=_func.sdc) CHECK_LANE_SDC_shift=$(LANE_ECO_SDC:.sdc=_shift.sdc) \
+  CHECK_TOP_SDC_func=$(TOP_ECO_SDC:.sdc=_func.sdc) CHECK_TOP_SDC_shift=$(TOP_ECO_SDC:.sdc=_shift.sdc)
+
+.PHONY: spare-checks spare-check-hold-buffers spare-check-slvt spare-check-data-slew spare-check-clock-slew \
+  spare-check-flat-timing spare-check-band-drop spare-check-scan-shift spare-check-four-state \
+  spare-check-utilization spare-equivalence
+spare-checks:
+	$(call check_levels,spare-check,hold-buffers slvt data-slew clock-slew flat-timing band-drop scan-shift four-state utilization)
+	$(MAKE) --no-print-directory spare-equivalence
+
+spare-check-hold-buffers:
+	$(MAKE) --no-print-directory check-hold-buffers $(SPARE_CHECK_FILES) CHECK_HOLD_LIMIT=$(ECO_HOLD_LIMIT)
+
+spare-check-slvt:
+	$(MAKE) --no-print-directory check-slvt $(SPARE_CHECK_FILES)
+
+spare-check-band-drop:
+	$(MAKE) --no-print-directory check-band-drop $(SPARE_CHECK_FILES)
+
+spare-check-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing $(SPARE_CHECK_FILES) CHECK_FLAT_LEVELS="lane top" \
+	  CHECK_SETUP_FLOOR=$(SPARE_SETUP_FLOOR)
+
+spare-check-scan-shift:
+	$(MAKE) --no-print-directory check-scan-shift $(SPARE_CHECK_FILES)
+
+spare-check-four-state:
+	$(MAKE) --no-print-directory check-four-state-netlist $(SPARE_CHECK_FILES)
+
+spare-check-utilization:
+	$(MAKE) --no-print-directory check-utilization $(SPARE_CHECK_FILES) CHECK_UTILIZATION_TOLERANCE=$(SPARE_UTILIZATION_TOLERANCE)
+
+spare-check-data-slew:
+	$(call check_levels,spare-check-data-slew,$(ECO_LEVELS))
+
+spare-check-data-slew-lane spare-check-data-slew-top: CHECK_VT = $(POWER_VT)
+$(eval $(call data_slew_level,spare-check-data-slew-lane,lane,LANE,$(LANE_SPARE),,$(LANE_ECO_SDC:.sdc=),$(ECO_SLEW_LIMIT),$(SPARE_CHECKS)/data_slew))
+$(eval $(call data_slew_level,spare-check-data-slew-top,top,TOP,$(TOP_SPARE),$$(LANE_SPARE_VIEWS)/axinite_lane_$$(corner).lib,$(TOP_ECO_SDC:.sdc=),$(ECO_SLEW_LIMIT),$(SPARE_CHECKS)/data_slew))
+
+# Clock slew at every pin of the trees, in each mode at each corner
+spare-check-clock-slew:
+	$(call check_levels,spare-check-clock-slew,$(ECO_LEVELS))
+
+$(eval $(call revision_clock_slew_level,spare-check-clock-slew-lane,lane,LANE_SPARE_FLOW,$(LANE_SPARE),$(LANE_ECO_SDC:.sdc=),$(SPARE_CHECKS)))
+$(eval $(call revision_clock_slew_level,spare-check-clock-slew-top,top,TOP_SPARE_FLOW,$(TOP_SPARE),$(TOP_ECO_SDC:.sdc=),$(SPARE_CHECKS)))
+
+# Equivalence of each level's spare netlist to the RTL, as the power
+# revision's. The spare cells stay in the netlists that are proved.
+spare-equivalence: spare-equivalence-lane spare-equivalence-top
+
+.PHONY: spare-equivalence-lane spare-equivalence-top spare-equivalence-top-faults
+spare-equivalence-lane spare-equivalence-top spare-equivalence-top-faults: EQUIVALENCE_VT = $(POWER_VT)
+spare-equivalence-lane: $(LANE_SPARE)/final.odb
+	$(call equivalence_proof,axinite_lane,core_clk,$(LANE_SPARE)/final.odb,$(BUILD_REAL)/lane_spare/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(LANE_RTL)))
+
+spare-equivalence-top: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_SPARE_VIEWS)/axinite_lane_slow.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
+spare-equivalence-top: $(TOP_SPARE)/final.odb
+	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP_SPARE)/final.odb,$(BUILD_REAL)/top_spare/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+
+spare-equivalence: spare-equivalence-top-faults
+spare-equivalence-top-faults: spare-equivalence-top
+	$(call equivalence_faults,$(BUILD_REAL)/top_spare/equivalence)
+
+# The spare top in two steps, against the synthesized netlist
+.PHONY: spare-equivalence-top-synthesis spare-equivalence-top-netlists spare-equivalence-top-netlists-faults
+spare-equivalence: spare-equivalence-top-synthesis spare-equivalence-top-netlists spare-equivalence-top-netlists-faults
+
+spare-equivalence-top-synthesis spare-equivalence-top-netlists spare-equivalence-top-netlists-faults: EQUIVALENCE_VT = $(POWER_VT)
+spare-equivalence-top-synthesis spare-equivalence-top-netlists: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_SPARE_VIEWS)/axinite_lane_slow.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
+spare-equivalence-top-synthesis: $(TOP)/synth.v
+	$(call equivalence_synthesis,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(BUILD_REAL)/top_spare/synth_equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+
+spare-equivalence-top-netlists: $(TOP)/synth.v $(TOP_SPARE)/final.odb
+	$(call equivalence_netlists,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(TOP_SPARE)/final.odb,$(BUILD_REAL)/top_spare/final_netlists)
+
+spare-equivalence-top-netlists-faults: spare-equivalence-top-netlists
+	$(call equivalence_faults,$(BUILD_REAL)/top_spare/final_netlists,$(EQUIVALENCE_NETLIST_FAULTS))
+
+# ---------------------------------------------------------------------------
+# Spare revision sign-off
+# ---------------------------------------------------------------------------
+
+# Each level's spare revision with its own configuration, lane first, after
+# the power revision, then the spare checks
+LANE_SPARE_CONFIG = signoff/axinite_lane_spare.toml
+TOP_SPARE_CONFIG = signoff/axinite_top_spare.toml
+
+.PHONY: signoff-spare signoff-lane-spare signoff-top-spare
+signoff-spare: signoff-lane-spare signoff-top-spare spare-checks
+
+signoff-lane-spare: lane-spare lane-spare-views spare-check-clock-slew-lane signoff-lane-power
+	signoff run $(LANE_SPARE_CONFIG) $(SIGNOFF_FLAGS) -j $(SPARE_THREADS) --out build/signoff/axinite_lane_spare
+
+signoff-top-spare: top-spare spare-check-clock-slew-top signoff-lane-spare signoff-top-power
+	signoff run $(TOP_SPARE_CONFIG) $(SIGNOFF_FLAGS) -j $(SPARE_THREADS) --out build/signoff/axinite_top_spare
+
+# ===========================================================================
+# Metal revision
+# ===========================================================================
+
+# A functional change made on the top's routed spare revision in metal
+# alone. The patches in eco/metal change copies of the RTL, the model and
+# the bench in build/top_metal/source; the frozen sources stay as they
+# are. The stage derives the change's logic from the references of the
+# frozen and the patched RTL, maps it onto spare cells near the changed
+# registers, reconnects their pins and routes the changed nets alone. The
+# lanes keep their spare revision.
+TOP_METAL = $(BUILD)/top_metal
+TOP_METAL_FLOW_HOME = $(TOP_METAL)/flow
+TOP_METAL_RESULTS = $(TOP_METAL_FLOW_HOME)/results/asap7/axinite_top/metal
+METAL_SOURCE = $(TOP_METAL)/source
+METAL_RTL_PATCH = eco/metal/distance_rtl.patch
+METAL_MODEL_PATCH = eco/metal/distance_model.patch
+METAL_TEST_PATCH = eco/metal/distance_test.patch
+METAL_BENCH_FILES = model/axinite_model.sv tb/axinite_stimulus.sv tb/axinite_model_check.sv tb/axinite_tb.sv
+METAL_SOURCE_FILES = $(sort $(TOP_RTL) $(LANE_RTL)) $(METAL_BENCH_FILES)
+
+# Patched copies: the RTL, model and bench with every patch, and the
+# frozen model and bench with the test alone
+$(eval $(call input_sum,$(TOP_METAL)/sums/source.sum,$(METAL_SOURCE_FILES) $(METAL_RTL_PATCH) $(METAL_MODEL_PATCH) $(METAL_TEST_PATCH)))
+
+$(METAL_SOURCE)/patched: $(TOP_METAL)/sums/source.sum
+	rm -rf $(METAL_SOURCE) $(TOP_METAL)/frozen_bench
+	mkdir -p $(METAL_SOURCE) $(TOP_METAL)/frozen_bench
+	cp -r rtl model tb $(METAL_SOURCE)/
+	cp -r model tb $(TOP_METAL)/frozen_bench/
+	for patch in $(METAL_RTL_PATCH) $(METAL_MODEL_PATCH) $(METAL_TEST_PATCH); do \
+	  patch --quiet -p1 -d $(METAL_SOURCE) < $$patch || exit 1; done
+	patch --quiet -p1 -d $(TOP_METAL)/frozen_bench < $(METAL_TEST_PATCH)
+	touch $@
+
+# Synthesis of the patched top, as the base's, for the sign-off's
+# comparison with the resynthesized RTL and the proof in two steps
+.PHONY: top-metal-synth
+top-metal-synth: $(TOP_METAL)/synth.v
+
+$(eval $(call input_sum,$(TOP_METAL)/sums/synth.sum,$(TOP)/sums/synth.sum $(TOP_METAL)/sums/source.sum,$(THREADS)))
+
+$(TOP_METAL)/synth.v: $(TOP_METAL)/sums/synth.sum | $(METAL_SOURCE)/patched
+	@echo "Synthesizing the patched top"
+	cd $(METAL_SOURCE) && $(SYNTHESIS) $(CURDIR)/$(TOP_SYNTHESIS_SCRIPT) axinite_top $(CURDIR)/$(TOP_SDC) $(CURDIR)/$(TOP_METAL)/synth.new.v \
+	  $(CURDIR)/$(TOP_METAL)/synth_reports $(THREADS) $(CURDIR)/$(LANE_LIBERTY) $(CURDIR)/$(LANE_LEF) $(TOP_RTL) > $(CURDIR)/$(TOP_METAL)/synth.log 2>&1
+	mv $(TOP_METAL)/synth.new.v $@
+
+# Logic difference: the references of the frozen and the patched RTL, and
+# the nets of the spare revision that carry the reset that the change
+# hangs on
+METAL_REFERENCE_LIBRARIES = $(realpath $(LANE_SPARE_VIEWS)/axinite_lane_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
+$(eval $(call input_sum,$(TOP_METAL)/sums/plan.sum,$(TOP_METAL)/sums/source.sum $(TOP_SPARE)/final.v \
+  $(LANE_SPARE_VIEWS)/axinite_lane_slow.lib eco/metal_difference.py flow/checks/cell_models.py flow/checks/verilog_netlist.py))
+
+$(TOP_METAL)/plan.tsv: EQUIVALENCE_LIBRARIES += $(METAL_REFERENCE_LIBRARIES)
+$(TOP_METAL)/plan.tsv: $(TOP_METAL)/sums/plan.sum | $(METAL_SOURCE)/patched
+	rm -rf $(TOP_METAL)/reference_frozen $(TOP_METAL)/reference_patched
+	mkdir -p $(TOP_METAL)/reference_frozen/inputs $(TOP_METAL)/reference_patched/inputs
+	$(call equivalence_reference,axinite_top,$(TOP_METAL)/reference_frozen,$(TOP_RTL))
+	cd $(METAL_SOURCE) && $(call equivalence_reference,axinite_top,$(CURDIR)/$(TOP_METAL)/reference_patched,$(TOP_RTL))
+	python3 -B eco/metal_difference.py --before $(TOP_METAL)/reference_frozen/inputs/reference.v \
+	  --after $(TOP_METAL)/reference_patched/inputs/reference.v --layout $(TOP_SPARE)/final.v --top axinite_top \
+	  --liberty $(POWER_FLAT_LIBERTY) --output $@.new > $(TOP_METAL)/plan.log 2>&1 || { cat $(TOP_METAL)/plan.log >&2; exit 1; }
+	cat $(TOP_METAL)/plan.log
+	mv $@.new $@
+
+# Run one or more steps of the open flow on the top's metal revision, with
+# the views of the lane's spare revision
+TOP_METAL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_SETTINGS)/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_METAL_FLOW_HOME) FLOW_VARIANT=metal NUM_CORES=$(SPARE_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth.v ASAP7_USE_VT="$(POWER_VT)" \
+  TOP_LANE_LEF=$(CURDIR)/$(LANE_SPARE_LEF) \
+  TOP_LANE_LIBERTY_SLOW=$(CURDIR)/$(LANE_SPARE_VIEWS)/axinite_lane_slow.lib \
+  TOP_LANE_LIBERTY_FAST=$(CURDIR)/$(LANE_SPARE_VIEWS)/axinite_lane_fast.lib \
+  TOP_LANE_LIBERTY_TYPICAL=$(CURDIR)/$(LANE_SPARE_VIEWS)/axinite_lane_typical.lib \
+  TOP_FLOW_SDC=$(CURDIR)/$(TOP_ECO_SDC) \
+  $(PLACE_ROUTE_SETTINGS)
+
+.PHONY: top-metal top-metal-views
+TOP_METAL_FINAL = $(TOP_METAL)/final.odb $(TOP_METAL)/final.def $(TOP_METAL)/final.v $(TOP_METAL)/final.sdc \
+  $(TOP_METAL)/final.spef $(TOP_METAL)/final.gds
+TOP_METAL_INPUTS = $(TOP_SPARE)/final.odb $(TOP_SPARE)/final.spef $(TOP_METAL)/plan.tsv $(TOP_SDC) $(TOP_ECO_SDC) \
+  $(TOP_COMMON_SETTINGS) $(LANE_SPARE_LEF) $(LANE_SPARE_LIBERTY_VIEWS) $(LANE_SPARE)/final.gds $(TOP_SETTINGS)/route.mk \
+  $(TOP_SETTINGS)/tree_constraints.tcl $(TOP_SETTINGS)/route_prepare.tcl $(TOP_SETTINGS)/final_prepare.tcl \
+  tools/route_layers_top.tcl eco/top_metal.tcl eco/eco_steps.tcl eco/power_steps.tcl $(TOP_SETTINGS)/gds_merge.py \
+  $(LANE_SETTINGS)/gds_pins.py
+
+top-metal: $(TOP_METAL_FINAL) $(TOP_METAL)/final_crossing.log
+
+# Setup slack in ps that a reset net must have at the slow corner to take
+# a load of the change: the spare gate's pin and up to 20 um of wire cost
+# about 30 ps, and 10 ps must stay
+METAL_RESET_MARGIN = 60
+
+$(eval $(call input_sum,$(TOP_METAL)/sums/metal.sum,$(TOP_METAL_INPUTS),$(POWER_VT) $(METAL_RESET_MARGIN)))
+
+# Reconnect and route on the spare revision, then the final report's
+# extraction, and the GDS with the lane's spare layout in its lane cells
+$(TOP_METAL_FINAL) &: $(TOP_METAL)/sums/metal.sum | $(TOP_SPARE)/final.odb $(LANE_SPARE_LEF)
+	@echo "Making the top's metal-only change"
+	rm -rf $(TOP_METAL_FLOW_HOME)
+	mkdir -p $(TOP_METAL_RESULTS)
+	$(TOP_METAL_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_metal.tcl RUN_LOG_NAME_STEM=metal \
+	  METAL_BASE_DATABASE=$(CURDIR)/$(TOP_SPARE)/final.odb METAL_BASE_SPEF=$(CURDIR)/$(TOP_SPARE)/final.spef \
+	  METAL_PLAN=$(CURDIR)/$(TOP_METAL)/plan.tsv METAL_RESET_MARGIN=$(METAL_RESET_MARGIN) \
+	  METAL_DATABASE=$(CURDIR)/$(TOP_METAL_RESULTS)/5_route.odb \
+	  run > $(TOP_METAL)/metal.log 2>&1
+	$(call finish_top_revision,TOP_METAL_FLOW,$(TOP_METAL_RESULTS),$(TOP_METAL),$(LANE_SPARE))
+	grep -E '^(==|slow:|fast:|Plan|Change|Reconnected|Changed nets|Slack of|Every one)' $(TOP_METAL)/metal.log
+
+$(TOP_METAL)/final_crossing.log: $(TOP_METAL)/final.def $(TOP_SETTINGS)/check_crossing.py
+	python3 $(TOP_SETTINGS)/check_crossing.py --def $< --lane-lef $(LANE_SPARE_LEF) --layer M6 > $@.new 2>&1 || { cat $@.new >&2; exit 1; }
+	mv $@.new $@
+
+# Views of the top's metal revision for chip integration, with the lanes'
+# spare views
+TOP_METAL_VIEWS = $(TOP_METAL)/views
+TOP_METAL_LEF = $(TOP_METAL_VIEWS)/axinite_top.lef
+TOP_METAL_LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(TOP_METAL_VIEWS)/axinite_top_$(corner).lib)
+TOP_METAL_VIEW_INPUTS = $(TOP_METAL)/final.odb $(TOP_METAL)/final.spef $(TOP_SDC) $(TOP_ECO_SDC) $(TOP_COMMON_SETTINGS) \
+  $(LANE_SPARE_LEF) $(LANE_SPARE_LIBERTY_VIEWS) $(TOP_SETTINGS)/view_timing.tcl $(TOP_SETTINGS)/view_abstract.tcl
+
+top-metal-views: $(TOP_METAL_LEF) $(TOP_METAL_LIBERTY_VIEWS)
+
+$(eval $(call input_sum,$(TOP_METAL_VIEWS)/sums/top_views.sum,$(TOP_METAL_VIEW_INPUTS),$(POWER_VT)))
+
+$(eval $(call top_revision_views,metal revision,TOP_METAL_FLOW,$(TOP_METAL),$(TOP_METAL_VIEWS),$(TOP_METAL_LEF),$(TOP_METAL_LIBERTY_VIEWS)))
+
+# Hand-off views of the metal revision in build/views/top_metal/, beside
+# the lane's spare revision
+VIEW_SOURCE_top_metal = $(TOP_METAL)
+VIEW_MODELS_top_metal = $(TOP_METAL_VIEWS)
+
+ifeq ($(GRADE),1188)
+$(foreach kind,gds v spef sdc,$(eval $(call handoff_view,$(VIEWS)/top_metal/axinite_top.$(kind),$(TOP_METAL)/final.$(kind))))
+$(foreach view,axinite_top.lef $(foreach corner,$(VIEW_CORNERS),axinite_top_$(corner).lib),\
+  $(eval $(call handoff_view,$(VIEWS)/top_metal/$(view),$(TOP_METAL_VIEWS)/$(view))))
+views: $(VIEW_FILES)
+endif
+
+# ---------------------------------------------------------------------------
+# Metal revision checks
+# ---------------------------------------------------------------------------
+
+# The spare revision's targets on the top's metal revision, with the
+# lanes' spare netlists; the metal-only comparison with the spare
+# revision, seen to fail on the power revision against the spare one; the
+# new test on the netlists, where each bench must tell the two revisions
+# apart; and the proofs against the patched RTL, and against the frozen
+# RTL, which must fail
+METAL_CHECKS = $(BUILD)/metal_checks
+METAL_CHECK_FILES = CHECKS=$(METAL_CHECKS) $(POWER_CHECK_VT) \
+  CHECK_LANE_DATABASE=$(LANE_SPARE)/final.odb CHECK_LANE_NETLIST=$(LANE_SPARE)/final.v CHECK_LANE_SPEF=$(LANE_SPARE)/final.spef \
+  CHECK_TOP_DATABASE=$(TOP_METAL)/final.odb CHECK_TOP_NETLIST=$(TOP_METAL)/final.v CHECK_TOP_SPEF=$(TOP_METAL)/final.spef \
+  CHECK_LANE_VIEW_DIRECTORY=$(LANE_SPARE_VIEWS) \
+  CHECK_LANE_SDC_func=$(LANE_ECO_SDC:.sdc=_func.sdc) CHECK_LANE_SDC_shift=$(LANE_ECO_SDC:.sdc=_shift.sdc) \
+  CHECK_TOP_SDC_func=$(TOP_ECO_SDC:.sdc=_func.sdc) CHECK_TOP_SDC_shift=$(TOP_ECO_SDC:.sdc=_shift.sdc)
+
+.PHONY: metal-checks metal-check-metal-only metal-check-metal-only-fault metal-check-hold-buffers metal-check-slvt \
+  metal-check-data-slew metal-check-clock-slew metal-check-flat-timing metal-check-scan-shift metal-check-four-state \
+  metal-check-utilization metal-check-bench metal-equivalence
+metal-checks:
+	$(call check_levels,metal-check,metal-only metal-only-fault hold-buffers slvt data-slew clock-slew flat-timing \
+	  scan-shift four-state utilization bench)
+	$(MAKE) --no-print-directory metal-equivalence
+
+# Same instances and the same layers below M1 as the spare revision
+metal-check-metal-only: $(TOP_METAL)/final.def $(TOP_METAL)/final.gds
+	@mkdir -p $(METAL_CHECKS)/metal_only
+	@$(PYTHON_EXE) -B flow/checks/check_metal_only.py --before-def $(TOP_SPARE)/final.def --after-def $(TOP_METAL)/final.def \
+	  --before-gds $(TOP_SPARE)/final.gds --after-gds $(TOP_METAL)/final.gds --threads $(CHECK_THREADS) \
+	  --output $(METAL_CHECKS)/metal_only/top.txt > $(METAL_CHECKS)/metal_only/top.log 2>&1; status=$$?; \
+	  grep -E '^(Instances|Nets|METAL-ONLY)' $(METAL_CHECKS)/metal_only/top.log; exit $$status
+
+# The same comparison of the spare revision against the power revision,
+# which adds cells, must fail
+metal-check-metal-only-fault: $(TOP_SPARE)/final.def $(TOP_SPARE)/final.gds
+	@mkdir -p $(METAL_CHECKS)/metal_only
+	@$(PYTHON_EXE) -B flow/checks/check_metal_only.py --before-def $(TOP_POWER)/final.def --after-def $(TOP_SPARE)/final.def \
+	  --before-gds $(TOP_POWER)/final.gds --after-gds $(TOP_SPARE)/final.gds --threads $(CHECK_THREADS) \
+	  --output $(METAL_CHECKS)/metal_only/power_spare.txt > $(METAL_CHECKS)/metal_only/power_spare.log 2>&1; status=$$?; \
+	  grep -E '^METAL-ONLY' $(METAL_CHECKS)/metal_only/power_spare.log; \
+	  if [ $$status -eq 1 ] && grep -q '^METAL-ONLY FAIL' $(METAL_CHECKS)/metal_only/power_spare.log; then \
+	    echo "The power revision against the spare revision fails the metal-only check, as it must"; \
+	  else echo "The metal-only check did not fail on the power revision against the spare revision (exit $$status)"; exit 1; fi
+
+metal-check-hold-buffers:
+	$(MAKE) --no-print-directory check-hold-buffers-top $(METAL_CHECK_FILES) CHECK_HOLD_LIMIT=$(ECO_HOLD_LIMIT)
+
+metal-check-slvt:
+	$(MAKE) --no-print-directory check-slvt-top $(METAL_CHECK_FILES)
+
+metal-check-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing $(METAL_CHECK_FILES) CHECK_FLAT_LEVELS=top CHECK_SETUP_FLOOR=$(SPARE_SETUP_FLOOR)
+
+metal-check-scan-shift:
+	$(MAKE) --no-print-directory check-scan-shift-top $(METAL_CHECK_FILES)
+
+metal-check-four-state:
+	$(MAKE) --no-print-directory check-four-state-netlist $(METAL_CHECK_FILES)
+
+metal-check-utilization:
+	$(MAKE) --no-print-directory check-utilization-top $(METAL_CHECK_FILES)
+
+metal-check-data-slew: CHECK_VT = $(POWER_VT)
+$(eval $(call data_slew_level,metal-check-data-slew,top,TOP,$(TOP_METAL),$$(LANE_SPARE_VIEWS)/axinite_lane_$$(corner).lib,$(TOP_ECO_SDC:.sdc=),$(ECO_SLEW_LIMIT),$(METAL_CHECKS)/data_slew))
+
+$(eval $(call revision_clock_slew_level,metal-check-clock-slew,top,TOP_METAL_FLOW,$(TOP_METAL),$(TOP_ECO_SDC:.sdc=),$(METAL_CHECKS)))
+
+# The new test on the netlists: the bench with the test and the frozen
+# model passes on the spare revision and fails on the metal revision; the
+# patched bench passes on the metal revision and fails on the spare one
+METAL_BENCH_TEST = reset_defaults
+METAL_BENCH_LIBERTY = $(foreach vt,$(POWER_VT),$(sort $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(CHECK_TOP_MEMORY_LIBERTY)
+METAL_BENCH_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(CHECK_THREADS) --top-module axinite_tb
+METAL_BENCH_CASES = frozen_spare:pass frozen_metal:fail patched_metal:pass patched_spare:fail
+METAL_BENCH_ROOT_frozen = $(TOP_METAL)/frozen_bench
+METAL_BENCH_ROOT_patched = $(METAL_SOURCE)
+METAL_BENCH_NETLIST_spare = $(TOP_SPARE)/final.v
+METAL_BENCH_NETLIST_metal = $(TOP_METAL)/final.v
+
+metal-check-bench: $(TOP_METAL)/final.v $(METAL_SOURCE)/patched
+	@rm -rf $(METAL_CHECKS)/bench
+	@mkdir -p $(METAL_CHECKS)/bench
+	@python3 -B flow/checks/cell_models.py --liberty $(METAL_BENCH_LIBERTY) --netlist $(TOP_SPARE)/final.v $(TOP_METAL)/final.v \
+	  $(LANE_SPARE)/final.v --skip fakeram_256x128 fakeram7_64x256 --output $(METAL_CHECKS)/bench/cells.v
+	@failed=0; for item in $(METAL_BENCH_CASES); do \
+	  case=$${item%%:*}; expected=$${item#*:}; bench=$${case%%_*}; netlist=$${case#*_}; \
+	  case $$bench in frozen) root=$(METAL_BENCH_ROOT_frozen);; *) root=$(METAL_BENCH_ROOT_patched);; esac; \
+	  case $$netlist in spare) top=$(METAL_BENCH_NETLIST_spare);; *) top=$(METAL_BENCH_NETLIST_metal);; esac; \
+	  echo "Building the $$bench bench on the $$netlist netlist"; \
+	  timeout $(CHECK_TIME_LIMIT) $(VERILATE) $(METAL_BENCH_OPTIONS) -Mdir $(METAL_CHECKS)/bench/$$case -o bench \
+	    $(METAL_CHECKS)/bench/cells.v tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x256.sv $$top $(LANE_SPARE)/final.v \
+	    $(addprefix $$root/,$(METAL_BENCH_FILES)) > $(METAL_CHECKS)/bench/$$case.build.log 2>&1 \
+	    || { tail -5 $(METAL_CHECKS)/bench/$$case.build.log; failed=1; continue; }; \
+	  log=$(METAL_CHECKS)/bench/$$case.log; \
+	  ( ulimit -f $(CHECK_LOG_LIMIT); timeout $(CHECK_TIME_LIMIT) $(METAL_CHECKS)/bench/$$case/bench +verilator+seed+1 \
+	    +verilator+rand+reset+2 +test=$(METAL_BENCH_TEST) +period_ns=$(RULES_PERIOD_$(GRADE)) > $$log 2>&1 ); status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; \
+	  elif [ $$status -le 1 ] && [ "$$last" = "BENCH FAIL" ]; then result=fail; else result="broken (exit $$status, last line: $$last)"; fi; \
+	  echo "$$bench bench, $$netlist netlist, test $(METAL_BENCH_TEST): $$result, expected $$expected"; \
+	  grep -m 2 '^ERROR' $$log; \
+	  [ "$$result" = "$$expected" ] || failed=1; \
+	done; exit $$failed
+
+# Equivalence of the metal netlist to the patched RTL, directly and in two
+# steps through the patched synthesis, with the planted faults caught; and
+# a proof against the frozen RTL's synthesized netlist, which must end
+# with a counterexample on the distance table
+.PHONY: metal-equivalence-top metal-equivalence-top-faults metal-equivalence-top-synthesis \
+  metal-equivalence-top-netlists metal-equivalence-top-netlists-faults metal-equivalence-frozen
+metal-equivalence: metal-equivalence-top metal-equivalence-top-faults metal-equivalence-top-synthesis \
+  metal-equivalence-top-netlists metal-equivalence-top-netlists-faults metal-equivalence-frozen
+
+metal-equivalence-top metal-equivalence-top-faults metal-equivalence-top-synthesis metal-equivalence-top-netlists \
+  metal-equivalence-top-netlists-faults metal-equivalence-frozen: EQUIVALENCE_VT = $(POWER_VT)
+metal-equivalence-top metal-equivalence-top-synthesis metal-equivalence-top-netlists metal-equivalence-frozen: \
+  EQUIVALENCE_LIBRARIES += $(METAL_REFERENCE_LIBRARIES)
+
+metal-equivalence-top: $(TOP_METAL)/final.odb $(METAL_SOURCE)/patched
+	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP_METAL)/final.odb,$(BUILD_REAL)/top_metal/equivalence,$(addprefix $(BUILD_REAL)/top_metal/source/,$(TOP_RTL)))
+
+metal-equivalence-top-faults: metal-equivalence-top
+	$(call equivalence_faults,$(BUILD_REAL)/top_metal/equivalence)
+
+metal-equivalence-top-synthesis: $(TOP_METAL)/synth.v
+	$(call equivalence_synthesis,axinite_top,core_clk ref_clk,$(TOP_METAL)/synth.v,$(BUILD_REAL)/top_metal/synth_equivalence,$(addprefix $(BUILD_REAL)/top_metal/source/,$(TOP_RTL)))
+
+metal-equivalence-top-netlists: $(TOP_METAL)/synth.v $(TOP_METAL)/final.odb
+	$(call equivalence_netlists,axinite_top,core_clk ref_clk,$(TOP_METAL)/synth.v,$(TOP_METAL)/final.odb,$(BUILD_REAL)/top_metal/final_netlists)
+
+metal-equivalence-top-netlists-faults: metal-equivalence-top-netlists
+	$(call equivalence_faults,$(BUILD_REAL)/top_metal/final_netlists,$(EQUIVALENCE_NETLIST_FAULTS))
+
+metal-equivalence-frozen: $(TOP_METAL)/final.odb $(TOP)/synth.v
+	@mkdir -p $(BUILD_REAL)/top_metal
+	@$(MAKE) --no-print-directory metal-equivalence-frozen-proof > $(BUILD_REAL)/top_metal/frozen_verdict.log 2>&1; \
+	  grep -E '^(Proving|Verdict|Equivalence check)' $(BUILD_REAL)/top_metal/frozen_verdict.log | cut -c1-200; \
+	  if grep -q 'Equivalence check of $(TOP_METAL)/final.odb: exit 1 after' $(BUILD_REAL)/top_metal/frozen_verdict.log \
+	    && grep -q 'slot_distance' $(BUILD_REAL)/top_metal/frozen_netlists/proof.log; then \
+	    echo "The metal netlist differs from the frozen RTL's synthesized netlist, with a counterexample on the distance table:"; \
+	    grep -m 3 'slot_distance' $(BUILD_REAL)/top_metal/frozen_netlists/proof.log | cut -c1-200; \
+	  else echo "The proof against the frozen RTL did not end with a counterexample on the distance table"; exit 1; fi
+
+# The second step of the frozen top's proof in two steps: the metal
+# netlist against the frozen RTL's synthesized netlist, which the base
+# proves equal to the frozen RTL. Registers pair by name, so the changed
+# reset values show in one frame.
+.PHONY: metal-equivalence-frozen-proof
+metal-equivalence-frozen-proof: EQUIVALENCE_VT = $(POWER_VT)
+metal-equivalence-frozen-proof: EQUIVALENCE_LIBRARIES += $(METAL_REFERENCE_LIBRARIES)
+metal-equivalence-frozen-proof:
+	$(call equivalence_netlists,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(TOP_METAL)/final.odb,$(BUILD_REAL)/top_metal/frozen_netlists)
+
+# ---------------------------------------------------------------------------
+# Metal revision sign-off
+# ---------------------------------------------------------------------------
+
+# The top's metal revision with its own configuration, which reads the
+# patched RTL and bench, after the spare revision, then the metal checks
+TOP_METAL_CONFIG = signoff/axinite_top_metal.toml
+
+.PHONY: signoff-metal signoff-top-metal
+signoff-metal: signoff-top-metal metal-checks
+
+signoff-top-metal: top-metal top-metal-synth metal-check-clock-slew signoff-top-spare
+	signoff run $(TOP_METAL_CONFIG) $(SIGNOFF_FLAGS) -j $(SPARE_THREADS) --out build/signoff/axinite_top_metal
+
+# The 1,188 MHz grade's whole sign-off takes the spare and metal revisions
+# too; the 1,250 MHz grade has neither
+ifeq ($(GRADE),1188)
+signoff: signoff-spare signoff-metal
 endif

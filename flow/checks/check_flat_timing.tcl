@@ -83,8 +83,13 @@ foreach bus [lsort [dict keys $buses]] {
 
 puts [format "%s, mode %s, corner %s: setup WNS %.1f ps, hold WNS %.1f ps; paths in %s" \
   $top $mode $corner $setup $hold $report]
-if {$setup < 0 || $hold < 0} {
-  utl::error FLW 363 [format "Fault: negative slack in mode %s at corner %s: setup %.1f ps, hold %.1f ps" \
-    $mode $corner $setup $hold]
+# A revision that must keep a setup margin gives its floor
+set floor 0
+if {[info exists ::env(CHECK_SETUP_FLOOR)] && $::env(CHECK_SETUP_FLOOR) ne ""} {
+  set floor $::env(CHECK_SETUP_FLOOR)
+}
+if {$setup < $floor || $hold < 0} {
+  utl::error FLW 363 [format "Fault: slack under its floor in mode %s at corner %s: setup %.1f ps (floor %.1f), hold %.1f ps" \
+    $mode $corner $setup $floor $hold]
 }
 puts "Flat timing passes in mode $mode at corner $corner"

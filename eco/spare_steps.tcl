@@ -1,0 +1,504 @@
+# Spare cell steps shared by both levels
+
+# Cells of one cluster by role, in their order of placement. The kit has
+# no 2:1 multiplexer, so a multiplexer is made of ao22 with inv_0 on the
+# select. Every input is tied low by the cluster's own tie cell, and a
+# fix that needs a 1 takes inv_1 on the tie net.
+set spare_cluster {
+  tie_lo TIELOx1 inv_0 INVx2 inv_1 INVx2 buf BUFx2 nand NAND2x1 nor NOR2x1
+  ao21 AO21x1 oa21 OA21x2 ao22 AO22x1 xor XOR2x1
+}
+
+# Registers of the logic: every flip-flop and latch outside the clock gates
+proc spare_registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} [$master getName]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+# Center of an instance in DBU
+proc spare_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Logic cells: neither fill, taps, memories, blocks nor spare cells
+proc spare_logic_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]
+        || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Setup slack of the register endpoints in the functional mode at the
+# slow corner, in percentiles, for the record of how much wire a fix can
+# afford
+proc spare_report_endpoint_slack {registers} {
+  set controls [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $controls
+  set slacks {}
+  foreach inst $registers {
+    set pin [get_pins -quiet [$inst getName]/D]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < 1e6} {
+      lappend slacks $slack
+    }
+  }
+  unset_case_analysis $controls
+  set slacks [lsort -real $slacks]
+  set count [llength $slacks]
+  if {$count == 0} {
+    utl::error FLW 390 "No register endpoint has a setup slack."
+  }
+  set line "Register endpoint setup slack at the slow corner, $count endpoints:"
+  foreach percent {1 10 50} {
+    set value [lindex $slacks [expr {int($count * $percent / 100.0)}]]
+    append line [format " %d%% %.1f ps," $percent $value]
+  }
+  puts [string trimright $line ,]
+}
+
+# Cluster places: a diamond lattice whose points lie the step apart in x
+# plus y, so that every point of the core has one within the step. The
+# step is a share of the reach, to leave room for the clusters' width and
+# legalization. A point is used where registers have it as their nearest,
+# and the cluster goes to the register nearest the point, which is in the
+# logic and not on a memory. Where the logic around a point is denser
+# than the factor times the mean, the point's registers are split by x
+# into as many groups as that multiple, up to three, and each group gets
+# a cluster. A register still beyond the step from every cluster gets one
+# of its own.
+proc spare_plan {reach_um step_share dense_factor} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {int($reach_um * $step_share * $dbu)}]
+  set core [$block getCoreArea]
+  set registers [spare_registers]
+
+  # Nearest lattice point of each register
+  set points {}
+  foreach inst $registers {
+    lassign [spare_center $inst] x y
+    set i [expr {int(round(double($x - [$core xMin]) / $reach))}]
+    set j [expr {int(round(double($y - [$core yMin]) / $reach))}]
+    set best {}
+    set best_distance {}
+    foreach di {-1 0 1} {
+      foreach dj {-1 0 1} {
+        set pi [expr {$i + $di}]
+        set pj [expr {$j + $dj}]
+        if {($pi + $pj) % 2 != 0} {
+          continue
+        }
+        set px [expr {[$core xMin] + $pi * $reach}]
+        set py [expr {[$core yMin] + $pj * $reach}]
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $pi $pj]
+          set best_distance $distance
+        }
+      }
+    }
+    dict lappend points $best [list $x $y $best_distance]
+  }
+
+  # Logic area around each used point, within its diamond
+  set area {}
+  foreach inst [spare_logic_cells] {
+    lassign [spare_center $inst] x y
+    set i [expr {int(round(double($x - [$core xMin]) / $reach))}]
+    set j [expr {int(round(double($y - [$core yMin]) / $reach))}]
+    foreach di {-1 0 1} {
+      foreach dj {-1 0 1} {
+        set key [list [expr {$i + $di}] [expr {$j + $dj}]]
+        if {![dict exists $points $key]} {
+          continue
+        }
+        lassign $key pi pj
+        set px [expr {[$core xMin] + $pi * $reach}]
+        set py [expr {[$core yMin] + $pj * $reach}]
+        if {abs($x - $px) + abs($y - $py) <= $reach} {
+          set box [$inst getBBox]
+          dict incr area $key [expr {[$box getDX] * [$box getDY]}]
+        }
+      }
+    }
+  }
+  set total 0
+  dict for {key value} $area {
+    incr total $value
+  }
+  set mean [expr {double($total) / [dict size $area]}]
+
+  # One cluster per point, two where the logic is dense
+  set targets {}
+  set dense 0
+  dict for {key members} $points {
+    lassign $key pi pj
+    set px [expr {[$core xMin] + $pi * $reach}]
+    set py [expr {[$core yMin] + $pj * $reach}]
+    set groups [list $members]
+    set parts 1
+    if {[dict exists $area $key]} {
+      set parts [expr {min(3, max(1, int(ceil([dict get $area $key] / ($dense_factor * $mean)))), [llength $members])}]
+    }
+    if {$parts > 1} {
+      set sorted [lsort -integer -index 0 $members]
+      set size [expr {int(ceil(double([llength $sorted]) / $parts))}]
+      set groups {}
+      for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+        lappend groups [lrange $sorted $start [expr {$start + $size - 1}]]
+      }
+      incr dense
+    }
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        incr sum_x [lindex $member 0]
+        incr sum_y [lindex $member 1]
+      }
+      set cx [expr {$sum_x / [llength $group]}]
+      set cy [expr {$sum_y / [llength $group]}]
+      if {[llength $groups] == 1} {
+        set cx $px
+        set cy $py
+      }
+      set nearest {}
+      set nearest_distance {}
+      foreach member $group {
+        set distance [expr {abs([lindex $member 0] - $cx) + abs([lindex $member 1] - $cy)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $member
+          set nearest_distance $distance
+        }
+      }
+      lappend targets [lrange $nearest 0 1]
+    }
+  }
+
+  # Registers left beyond the step
+  set added 0
+  foreach inst $registers {
+    lassign [spare_center $inst] x y
+    set covered 0
+    foreach target $targets {
+      if {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]) <= $reach} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend targets [list $x $y]
+      incr added
+    }
+  }
+  puts [format "Spare plan: %d registers, reach %.1f um, lattice step %.1f um, %d points used, %d of them dense, %d clusters added for registers beyond the step, %d clusters" \
+    [llength $registers] $reach_um [expr {double($reach) / $dbu}] [dict size $points] $dense $added [llength $targets]]
+  return $targets
+}
+
+# Free stretches of every row once the fill is out: the sites that no
+# cell, memory or block with its halo, nor a placement blockage, covers.
+# Each row is a list of {x0 x1} in DBU, site-aligned.
+proc spare_free_rows {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set x0 [expr {$x0 - [$halo xMin]}]
+      set y0 [expr {$y0 - [$halo yMin]}]
+      set x1 [expr {$x1 + [$halo xMax]}]
+      set y1 [expr {$y1 + [$halo yMax]}]
+    }
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set taken {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set index 0
+    foreach row $rows {
+      lassign $row row_y0 row_y1
+      if {$y0 < $row_y1 && $y1 > $row_y0} {
+        dict lappend taken $index [list $x0 $x1]
+      }
+      incr index
+    }
+  }
+  set free {}
+  set index 0
+  foreach row $rows {
+    lassign $row row_y0 row_y1 row_x0 row_x1 site orient
+    set stretches {}
+    set x $row_x0
+    set spans {}
+    if {[dict exists $taken $index]} {
+      set spans [lsort -integer -index 0 [dict get $taken $index]]
+    }
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$x1 <= $row_x0 || $x0 >= $row_x1} {
+        continue
+      }
+      set end [expr {$row_x0 + (($x0 - $row_x0) / $site) * $site}]
+      if {$end > $x} {
+        lappend stretches [list $x $end]
+      }
+      set next [expr {$row_x0 + (($x1 - $row_x0 + $site - 1) / $site) * $site}]
+      set x [expr {max($x, $next)}]
+    }
+    set stretches [lmap stretch $stretches {
+      lassign $stretch x0 x1
+      list [expr {max($x0, $row_x0)}] [expr {min($x1, $row_x1)}]
+    }]
+    if {$row_x1 > $x} {
+      lappend stretches [list $x $row_x1]
+    }
+    lappend free [list $row_y0 $orient $stretches]
+    incr index
+  }
+  return $free
+}
+
+# Take the free place nearest a point for a cell of the width, from the
+# free rows, and return {x y orient}, or an empty list if none is left
+proc spare_take_site {free_name x y width} {
+  upvar $free_name free
+  set best {}
+  set best_distance {}
+  set order {}
+  set row_index 0
+  foreach row $free {
+    lappend order [list [expr {abs([lindex $row 0] - $y)}] $row_index]
+    incr row_index
+  }
+  foreach item [lsort -integer -index 0 $order] {
+    lassign $item dy row_index
+    if {$best ne "" && $dy >= $best_distance} {
+      break
+    }
+    lassign [lindex $free $row_index] row_y orient stretches
+    set stretch_index 0
+    foreach stretch $stretches {
+      lassign $stretch x0 x1
+      if {$x1 - $x0 >= $width} {
+        # Nearest end of the stretch to the point, so that what is left
+        # stays in one piece
+        if {abs($x0 - $x) <= abs($x1 - $width - $x)} {
+          set cell_x $x0
+        } else {
+          set cell_x [expr {$x1 - $width}]
+        }
+        set distance [expr {$dy + abs($cell_x - $x)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $row_index $stretch_index $cell_x $row_y $orient]
+          set best_distance $distance
+        }
+      }
+      incr stretch_index
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  lassign $best row_index stretch_index cell_x row_y orient
+  lassign [lindex $free $row_index] row_y orient stretches
+  lassign [lindex $stretches $stretch_index] x0 x1
+  set rest {}
+  if {$cell_x > $x0} {
+    lappend rest [list $x0 $cell_x]
+  }
+  if {$cell_x + $width < $x1} {
+    lappend rest [list [expr {$cell_x + $width}] $x1]
+  }
+  set stretches [lreplace $stretches $stretch_index $stretch_index {*}$rest]
+  lset free $row_index [list $row_y $orient $stretches]
+  return [list $cell_x $row_y $orient]
+}
+
+# Place every cluster: fill out, each cluster's cells one after the other
+# at the free sites nearest its target, so that the cluster stays
+# together, then fill back. No other cell moves. Each cell keeps the
+# padding free on both sides, as detailed placement does, for the router
+# to reach its pins.
+proc spare_place {targets vt} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  remove_fillers
+  set free [spare_free_rows]
+  set pad [expr {$::env(SPARE_PADDING) * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set spares {}
+  set index 0
+  foreach target $targets {
+    lassign $target x y
+    set tie [odb::dbNet_create $block "spare_${index}_tie"]
+    foreach {role cell} $::spare_cluster {
+      set master [$db findMaster ${cell}_ASAP7_75t_$vt]
+      if {$master eq "NULL"} {
+        utl::error FLW 391 "Spare cell ${cell}_ASAP7_75t_$vt is not in the libraries."
+      }
+      set site [spare_take_site free $x $y [expr {[$master getWidth] + 2 * $pad}]]
+      if {$site eq ""} {
+        utl::error FLW 394 "No free site is left for spare cluster $index."
+      }
+      lassign $site cell_x cell_y orient
+      set cell_x [expr {$cell_x + $pad}]
+      set inst [odb::dbInst_create $block $master "spare_${index}_$role"]
+      $inst setOrient $orient
+      $inst setLocation $cell_x $cell_y
+      $inst setPlacementStatus PLACED
+      lappend spares $inst
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {($role eq "tie_lo" && [$mterm getIoType] eq "OUTPUT") || [$mterm getIoType] eq "INPUT"} {
+          $iterm connect $tie
+        }
+      }
+    }
+    incr index
+  }
+  puts "Placed [llength $spares] spare cells in $index clusters at free sites"
+  return $spares
+}
+
+# Distance of every register to its nearest cluster, each cluster at the
+# center of its cells' box; stops where one is beyond the reach
+proc spare_check_reach {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_} [$inst getName] -> index]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $boxes $index]} {
+      lassign [dict get $boxes $index] x0 y0 x1 y1
+      dict set boxes $index [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set boxes $index [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set centers {}
+  set spread 0
+  dict for {index box} $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend centers [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set spread [expr {max($spread, ($x1 - $x0) + ($y1 - $y0))}]
+  }
+  set worst 0
+  set worst_name ""
+  set sum 0
+  set beyond 0
+  set registers [spare_registers]
+  foreach inst $registers {
+    lassign [spare_center $inst] x y
+    set nearest {}
+    foreach center $centers {
+      set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set sum [expr {$sum + $nearest}]
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+    if {$nearest > $reach_um * $dbu} {
+      incr beyond
+    }
+  }
+  puts [format "Spare reach: %d clusters, widest %.1f um across, registers to the nearest cluster mean %.1f um, worst %.1f um (%s), %d beyond %.1f um" \
+    [dict size $boxes] [expr {double($spread) / $dbu}] [expr {double($sum) / [llength $registers] / $dbu}] \
+    [expr {double($worst) / $dbu}] $worst_name $beyond $reach_um]
+  if {$beyond > 0} {
+    utl::error FLW 392 "$beyond registers have no spare cluster within $reach_um um."
+  }
+}
+
+# Spare count and area against the level's own standard cells
+proc spare_report_area {} {
+  set spare_area 0
+  set spare_count 0
+  set cell_area 0
+  foreach inst [spare_logic_cells] {
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set box [$inst getBBox]
+      set spare_area [expr {$spare_area + double([$box getDX]) * [$box getDY]}]
+      incr spare_count
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set scale [expr {double($dbu) * $dbu}]
+  puts [format "Spare area: %d cells, %.2f um2, %.2f%% of the other standard cells' %.2f um2" \
+    $spare_count [expr {$spare_area / $scale}] [expr {100.0 * $spare_area / $cell_area}] [expr {$cell_area / $scale}]]
+}
+
+# Route the tie nets alone, after the incremental global routing that
+# started before the clusters were placed. The router lays the nets that
+# have no wire and keeps the others.
+proc spare_route_ties {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_*_tie [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/spare_route_drc.rpt -verbose 0
+  set unrouted 0
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "Routed [llength $nets] tie nets, $unrouted without a wire"
+  if {$unrouted > 0} {
+    utl::error FLW 393 "$unrouted tie nets have no wire."
+  }
+}
