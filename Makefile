@@ -1622,38 +1622,42 @@ power-check-clock-slew:
 $(eval $(call revision_clock_slew_level,power-check-clock-slew-lane,lane,LANE_POWER_FLOW,$(LANE_POWER),$(LANE_ECO_SDC:.sdc=),$(POWER_CHECKS)))
 $(eval $(call revision_clock_slew_level,power-check-clock-slew-top,top,TOP_POWER_FLOW,$(TOP_POWER),$(TOP_ECO_SDC:.sdc=),$(POWER_CHECKS)))
 
-# Equivalence of each level's power netlist to the RTL, as the ECO's
-power-equivalence: power-equivalence-lane power-equivalence-top
+# Equivalence of each level's netlist of a revision to the RTL, as the
+# ECO's: the lane directly, the top directly and in two steps against the
+# synthesized netlist, each top proof with the planted faults caught.
+#   $(call revision_equivalence,REVISION,LANE_FOLDER,TOP_FOLDER,LANE_VIEWS)
+# The proofs read the RVT libraries too.
+define revision_equivalence
+.PHONY: $(1)-equivalence $(1)-equivalence-lane $(1)-equivalence-top $(1)-equivalence-top-faults \
+  $(1)-equivalence-top-synthesis $(1)-equivalence-top-netlists $(1)-equivalence-top-netlists-faults
+$(1)-equivalence: $(1)-equivalence-lane $(1)-equivalence-top $(1)-equivalence-top-faults \
+  $(1)-equivalence-top-synthesis $(1)-equivalence-top-netlists $(1)-equivalence-top-netlists-faults
 
-.PHONY: power-equivalence-lane power-equivalence-top power-equivalence-top-faults
-power-equivalence-lane power-equivalence-top power-equivalence-top-faults: EQUIVALENCE_VT = $(POWER_VT)
-power-equivalence-lane: $(LANE_POWER)/final.odb
-	$(call equivalence_proof,axinite_lane,core_clk,$(LANE_POWER)/final.odb,$(BUILD_REAL)/lane_power/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(LANE_RTL)))
+$(1)-equivalence-lane $(1)-equivalence-top $(1)-equivalence-top-faults $(1)-equivalence-top-synthesis \
+  $(1)-equivalence-top-netlists $(1)-equivalence-top-netlists-faults: EQUIVALENCE_VT = $$(POWER_VT)
+$(1)-equivalence-top $(1)-equivalence-top-synthesis $(1)-equivalence-top-netlists: \
+  EQUIVALENCE_LIBRARIES += $$(realpath $(4)/axinite_lane_slow.lib $$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
 
-power-equivalence-top: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_POWER_VIEWS)/axinite_lane_slow.lib \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
-power-equivalence-top: $(TOP_POWER)/final.odb
-	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP_POWER)/final.odb,$(BUILD_REAL)/top_power/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+$(1)-equivalence-lane: $(2)/final.odb
+	$$(call equivalence_proof,axinite_lane,core_clk,$(2)/final.odb,$$(BUILD_REAL)/$$(notdir $(2))/equivalence,$$(addprefix $$(ECO_RTL_ROOT)/,$$(LANE_RTL)))
 
-power-equivalence: power-equivalence-top-faults
-power-equivalence-top-faults: power-equivalence-top
-	$(call equivalence_faults,$(BUILD_REAL)/top_power/equivalence)
+$(1)-equivalence-top: $(3)/final.odb
+	$$(call equivalence_proof,axinite_top,core_clk ref_clk,$(3)/final.odb,$$(BUILD_REAL)/$$(notdir $(3))/equivalence,$$(addprefix $$(ECO_RTL_ROOT)/,$$(TOP_RTL)))
 
-# The power top in two steps, against the synthesized netlist
-.PHONY: power-equivalence-top-synthesis power-equivalence-top-netlists power-equivalence-top-netlists-faults
-power-equivalence: power-equivalence-top-synthesis power-equivalence-top-netlists power-equivalence-top-netlists-faults
+$(1)-equivalence-top-faults: $(1)-equivalence-top
+	$$(call equivalence_faults,$$(BUILD_REAL)/$$(notdir $(3))/equivalence)
 
-power-equivalence-top-synthesis power-equivalence-top-netlists power-equivalence-top-netlists-faults: EQUIVALENCE_VT = $(POWER_VT)
-power-equivalence-top-synthesis power-equivalence-top-netlists: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_POWER_VIEWS)/axinite_lane_slow.lib \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
-power-equivalence-top-synthesis: $(TOP)/synth.v
-	$(call equivalence_synthesis,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(BUILD_REAL)/top_power/synth_equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
+$(1)-equivalence-top-synthesis: $$(TOP)/synth.v
+	$$(call equivalence_synthesis,axinite_top,core_clk ref_clk,$$(TOP)/synth.v,$$(BUILD_REAL)/$$(notdir $(3))/synth_equivalence,$$(addprefix $$(ECO_RTL_ROOT)/,$$(TOP_RTL)))
 
-power-equivalence-top-netlists: $(TOP)/synth.v $(TOP_POWER)/final.odb
-	$(call equivalence_netlists,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(TOP_POWER)/final.odb,$(BUILD_REAL)/top_power/final_netlists)
+$(1)-equivalence-top-netlists: $$(TOP)/synth.v $(3)/final.odb
+	$$(call equivalence_netlists,axinite_top,core_clk ref_clk,$$(TOP)/synth.v,$(3)/final.odb,$$(BUILD_REAL)/$$(notdir $(3))/final_netlists)
 
-power-equivalence-top-netlists-faults: power-equivalence-top-netlists
-	$(call equivalence_faults,$(BUILD_REAL)/top_power/final_netlists,$(EQUIVALENCE_NETLIST_FAULTS))
+$(1)-equivalence-top-netlists-faults: $(1)-equivalence-top-netlists
+	$$(call equivalence_faults,$$(BUILD_REAL)/$$(notdir $(3))/final_netlists,$$(EQUIVALENCE_NETLIST_FAULTS))
+endef
+
+$(eval $(call revision_equivalence,power,$(LANE_POWER),$(TOP_POWER),$(LANE_POWER_VIEWS)))
 
 # ---------------------------------------------------------------------------
 # Power revision sign-off
@@ -1696,8 +1700,9 @@ SPARE_DENSE_FACTOR_lane = 0.6
 SPARE_DENSE_FACTOR_top = 3.0
 SPARE_VT = R
 SPARE_PADDING = 1
+SPARE_MOVES = 200
 spare_aims = SPARE_REACH=$(SPARE_REACH) SPARE_STEP_SHARE=$(SPARE_STEP_SHARE) SPARE_DENSE_FACTOR=$(SPARE_DENSE_FACTOR_$(1)) \
-  SPARE_VT=$(SPARE_VT) SPARE_PADDING=$(SPARE_PADDING)
+  SPARE_VT=$(SPARE_VT) SPARE_PADDING=$(SPARE_PADDING) SPARE_MOVES=$(SPARE_MOVES)
 SPARE_SCRIPTS = eco/eco_steps.tcl eco/power_steps.tcl eco/spare_steps.tcl
 
 # ---------------------------------------------------------------------------
@@ -1736,7 +1741,7 @@ $(LANE_SPARE_FINAL) &: $(LANE_SPARE)/sums/spare.sum | $(LANE_POWER)/final.odb
 	  SPARE_SDC=$(CURDIR)/$(LANE_ECO_SDC) SPARE_DATABASE=$(CURDIR)/$(LANE_SPARE_RESULTS)/5_route.odb \
 	  run > $(LANE_SPARE)/spare.log 2>&1
 	$(call finish_lane_revision,LANE_SPARE_FLOW,$(LANE_SPARE_RESULTS),$(LANE_SPARE))
-	grep -E '^(==|slow:|fast:|Froze|Register|Spare|Placed|Routed|Against)' $(LANE_SPARE)/spare.log
+	grep -E '^(==|slow:|fast:|Froze|Register|Spare|Placed|Round|Routed|Against)' $(LANE_SPARE)/spare.log
 
 # Views of the lane's spare revision for the top, as the power revision's
 LANE_SPARE_VIEWS = $(LANE_SPARE)/views
@@ -1795,7 +1800,7 @@ $(TOP_SPARE_FINAL) &: $(TOP_SPARE)/sums/spare.sum | $(TOP_POWER)/final.odb $(LAN
 	  SPARE_BASE_DATABASE=$(CURDIR)/$(TOP_POWER)/final.odb SPARE_BASE_SPEF=$(CURDIR)/$(TOP_POWER)/final.spef \
 	  SPARE_DATABASE=$(CURDIR)/$(TOP_SPARE_RESULTS)/5_route.odb run > $(TOP_SPARE)/spare.log 2>&1
 	$(call finish_top_revision,TOP_SPARE_FLOW,$(TOP_SPARE_RESULTS),$(TOP_SPARE),$(LANE_SPARE))
-	grep -E '^(==|slow:|fast:|Froze|Register|Spare|Placed|Routed|Against)' $(TOP_SPARE)/spare.log
+	grep -E '^(==|slow:|fast:|Froze|Register|Spare|Placed|Round|Routed|Against)' $(TOP_SPARE)/spare.log
 
 $(TOP_SPARE)/final_crossing.log: $(TOP_SPARE)/final.def $(TOP_SETTINGS)/check_crossing.py
 	python3 $(TOP_SETTINGS)/check_crossing.py --def $< --lane-lef $(LANE_SPARE_LEF) --layer M6 > $@.new 2>&1 || { cat $@.new >&2; exit 1; }
@@ -1826,12 +1831,16 @@ $(call handoff_revision,_spare)
 views: $(VIEW_FILES)
 endif
 
-# Spare maps of both levels for the integration notes, written from the
-# spare revisions' DEFs
+# Spare maps of both levels for the integration notes, tables and
+# pictures written from the spare revisions' DEFs and GDS
 .PHONY: doc-spare-map
-doc-spare-map: $(LANE_SPARE)/final.def $(TOP_SPARE)/final.def
+doc-spare-map: $(LANE_SPARE)/final.def $(TOP_SPARE)/final.def $(LANE_SPARE)/final.gds $(TOP_SPARE)/final.gds
 	python3 -B eco/spare_map.py --def $(LANE_SPARE)/final.def --level lane --output doc/spare_map_lane.rst
 	python3 -B eco/spare_map.py --def $(TOP_SPARE)/final.def --level top --output doc/spare_map_top.rst
+	$(PYTHON_EXE) -B eco/spare_picture.py --gds $(LANE_SPARE)/final.gds --def $(LANE_SPARE)/final.def \
+	  --output doc/images/spare_lane.png --width 1000
+	$(PYTHON_EXE) -B eco/spare_picture.py --gds $(TOP_SPARE)/final.gds --def $(TOP_SPARE)/final.def \
+	  --output doc/images/spare_top.png --width 1200
 
 # ---------------------------------------------------------------------------
 # Spare revision checks
@@ -1897,37 +1906,7 @@ $(eval $(call revision_clock_slew_level,spare-check-clock-slew-top,top,TOP_SPARE
 
 # Equivalence of each level's spare netlist to the RTL, as the power
 # revision's. The spare cells stay in the netlists that are proved.
-spare-equivalence: spare-equivalence-lane spare-equivalence-top
-
-.PHONY: spare-equivalence-lane spare-equivalence-top spare-equivalence-top-faults
-spare-equivalence-lane spare-equivalence-top spare-equivalence-top-faults: EQUIVALENCE_VT = $(POWER_VT)
-spare-equivalence-lane: $(LANE_SPARE)/final.odb
-	$(call equivalence_proof,axinite_lane,core_clk,$(LANE_SPARE)/final.odb,$(BUILD_REAL)/lane_spare/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(LANE_RTL)))
-
-spare-equivalence-top: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_SPARE_VIEWS)/axinite_lane_slow.lib \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
-spare-equivalence-top: $(TOP_SPARE)/final.odb
-	$(call equivalence_proof,axinite_top,core_clk ref_clk,$(TOP_SPARE)/final.odb,$(BUILD_REAL)/top_spare/equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
-
-spare-equivalence: spare-equivalence-top-faults
-spare-equivalence-top-faults: spare-equivalence-top
-	$(call equivalence_faults,$(BUILD_REAL)/top_spare/equivalence)
-
-# The spare top in two steps, against the synthesized netlist
-.PHONY: spare-equivalence-top-synthesis spare-equivalence-top-netlists spare-equivalence-top-netlists-faults
-spare-equivalence: spare-equivalence-top-synthesis spare-equivalence-top-netlists spare-equivalence-top-netlists-faults
-
-spare-equivalence-top-synthesis spare-equivalence-top-netlists spare-equivalence-top-netlists-faults: EQUIVALENCE_VT = $(POWER_VT)
-spare-equivalence-top-synthesis spare-equivalence-top-netlists: EQUIVALENCE_LIBRARIES += $(realpath $(LANE_SPARE_VIEWS)/axinite_lane_slow.lib \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
-spare-equivalence-top-synthesis: $(TOP)/synth.v
-	$(call equivalence_synthesis,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(BUILD_REAL)/top_spare/synth_equivalence,$(addprefix $(ECO_RTL_ROOT)/,$(TOP_RTL)))
-
-spare-equivalence-top-netlists: $(TOP)/synth.v $(TOP_SPARE)/final.odb
-	$(call equivalence_netlists,axinite_top,core_clk ref_clk,$(TOP)/synth.v,$(TOP_SPARE)/final.odb,$(BUILD_REAL)/top_spare/final_netlists)
-
-spare-equivalence-top-netlists-faults: spare-equivalence-top-netlists
-	$(call equivalence_faults,$(BUILD_REAL)/top_spare/final_netlists,$(EQUIVALENCE_NETLIST_FAULTS))
+$(eval $(call revision_equivalence,spare,$(LANE_SPARE),$(TOP_SPARE),$(LANE_SPARE_VIEWS)))
 
 # ---------------------------------------------------------------------------
 # Spare revision sign-off
@@ -2057,7 +2036,7 @@ $(TOP_METAL_FINAL) &: $(TOP_METAL)/sums/metal.sum | $(TOP_SPARE)/final.odb $(LAN
 	  METAL_DATABASE=$(CURDIR)/$(TOP_METAL_RESULTS)/5_route.odb \
 	  run > $(TOP_METAL)/metal.log 2>&1
 	$(call finish_top_revision,TOP_METAL_FLOW,$(TOP_METAL_RESULTS),$(TOP_METAL),$(LANE_SPARE))
-	grep -E '^(==|slow:|fast:|Plan|Change|Reconnected|Changed nets|Slack of|Every one)' $(TOP_METAL)/metal.log
+	grep -E '^(==|slow:|fast:|Plan|Change|Reconnected|Changed nets|Routed|Slack of|Every one)' $(TOP_METAL)/metal.log
 
 $(TOP_METAL)/final_crossing.log: $(TOP_METAL)/final.def $(TOP_SETTINGS)/check_crossing.py
 	python3 $(TOP_SETTINGS)/check_crossing.py --def $< --lane-lef $(LANE_SPARE_LEF) --layer M6 > $@.new 2>&1 || { cat $@.new >&2; exit 1; }

@@ -75,11 +75,10 @@
       "+test=reset_length",
       "+test=config",
       "+test=abort",
-      "+test=starve",
+      "+test=starve +then=reset_defaults",
       "+test=backpressure",
       "+test=displacement",
-      "+test=edges",
-      "+test=reset_defaults"
+      "+test=edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -360,19 +360,21 @@ proc spare_place {targets vt} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   remove_fillers
-  set free [spare_free_rows]
-  set pad [expr {$::env(SPARE_PADDING) * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set ::spare_free [spare_free_rows]
+  set ::spare_pad [expr {$::env(SPARE_PADDING) * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set pad $::spare_pad
   set spares {}
   set index 0
   foreach target $targets {
     lassign $target x y
+    set ::spare_target($index) $target
     set tie [odb::dbNet_create $block "spare_${index}_tie"]
     foreach {role cell} $::spare_cluster {
       set master [$db findMaster ${cell}_ASAP7_75t_$vt]
       if {$master eq "NULL"} {
         utl::error FLW 391 "Spare cell ${cell}_ASAP7_75t_$vt is not in the libraries."
       }
-      set site [spare_take_site free $x $y [expr {[$master getWidth] + 2 * $pad}]]
+      set site [spare_take_site ::spare_free $x $y [expr {[$master getWidth] + 2 * $pad}]]
       if {$site eq ""} {
         utl::error FLW 394 "No free site is left for spare cluster $index."
       }
@@ -397,6 +399,20 @@ proc spare_place {targets vt} {
   }
   puts "Placed [llength $spares] spare cells in $index clusters at free sites"
   return $spares
+}
+
+# Move a spare cell to the free site nearest its cluster's place that it
+# has not stood on
+proc spare_move {inst} {
+  regexp {^spare_([0-9]+)_} [$inst getName] -> index
+  lassign $::spare_target($index) x y
+  set site [spare_take_site ::spare_free $x $y [expr {[[$inst getMaster] getWidth] + 2 * $::spare_pad}]]
+  if {$site eq ""} {
+    utl::error FLW 395 "No free site is left for [$inst getName]."
+  }
+  lassign $site cell_x cell_y orient
+  $inst setOrient $orient
+  $inst setLocation [expr {$cell_x + $::spare_pad}] $cell_y
 }
 
 # Distance of every register to its nearest cluster, each cluster at the
@@ -478,27 +494,147 @@ proc spare_report_area {} {
     $spare_count [expr {$spare_area / $scale}] [expr {100.0 * $spare_area / $cell_area}] [expr {$cell_area / $scale}]]
 }
 
+# Spare cells that the router's violations touch: for each violation on a
+# tie net, the cell of that cluster nearest the violation
+proc spare_violating_cells {report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  set cells {}
+  foreach {match index x0 y0 x1 y1} [regexp -all -inline \
+      {net:spare_([0-9]+)_tie[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set x [expr {($x0 + $x1) / 2.0 * $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 * $dbu}]
+    set nearest {}
+    set nearest_distance {}
+    foreach inst [$block getInsts] {
+      if {![string match "spare_${index}_*" [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest ne ""} {
+      dict set cells [$nearest getName] $nearest
+    }
+  }
+  return [dict values $cells]
+}
+
 # Route the tie nets alone, after the incremental global routing that
-# started before the clusters were placed. The router lays the nets that
-# have no wire and keeps the others.
+# started before the clusters were placed. Every other routed net is held
+# as fixed while the router runs, so that no wire of the base moves. Where
+# the fixed wires leave a spare pin no way in, the router stops and names
+# the pin, and where a tie net's wire is left with a violation, the spare
+# cell nearest it is taken; such a cell moves to the next free site, its
+# tie net is routed again, and so on until no violation is left.
 proc spare_route_ties {} {
+  set block [ord::get_db_block]
   set nets {}
-  foreach net [[ord::get_db_block] getNets] {
+  set held {}
+  foreach net [$block getNets] {
     if {[string match spare_*_tie [$net getName]]} {
       lappend nets $net
+    } elseif {[$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED"} {
+      $net setWireType FIXED
+      lappend held $net
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/spare_route_drc.rpt -verbose 0
+  set report_file $::env(REPORTS_DIR)/spare_route_drc.rpt
+  set moved 0
+  set rounds 0
+  while 1 {
+    incr rounds
+    utl::teeStringBegin
+    set failed [catch {detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $report_file -verbose 0} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+      set names [lsort -unique [lmap {match name} [regexp -all -inline {No access point for (\S+)/} $output] {set name}]]
+      if {[llength $names] == 0} {
+        utl::error FLW 396 "The tie nets could not be routed: $message"
+      }
+      set cells [lmap name $names {$block findInst $name}]
+    } else {
+      set cells [spare_violating_cells $report_file]
+      if {[llength $cells] == 0} {
+        break
+      }
+    }
+    if {$moved + [llength $cells] > $::env(SPARE_MOVES)} {
+      utl::error FLW 397 "The tie nets still have violations after $moved spare cells moved."
+    }
+    puts "Round $rounds: moving [llength $cells] spare cells whose pins or tie wires the fixed wires block"
+    global_route -start_incremental
+    set again {}
+    foreach inst $cells {
+      spare_move $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match spare_*_tie [$net getName]]} {
+          dict set again [$net getName] $net
+        }
+      }
+    }
+    eco_unroute [dict values $again]
+    global_route -end_incremental
+    incr moved [llength $cells]
+  }
+  foreach net $held {
+    $net setWireType ROUTED
+  }
+
+  # Every tie net wired, and no violation left
   set unrouted 0
   foreach net $nets {
     if {[$net getWire] eq "NULL"} {
       incr unrouted
     }
   }
-  puts "Routed [llength $nets] tie nets, $unrouted without a wire"
-  if {$unrouted > 0} {
-    utl::error FLW 393 "$unrouted tie nets have no wire."
+  set report [open $report_file]
+  set violations [regexp -all {violation type} [read $report]]
+  close $report
+  puts "Routed [llength $nets] tie nets with [llength $held] other nets held in $rounds rounds, $moved spare cells moved,\
+    $unrouted without a wire, $violations violations"
+  if {$unrouted > 0 || $violations > 0} {
+    utl::error FLW 393 "$unrouted tie nets have no wire and $violations violations are left."
   }
+}
+
+# The spare stage on a routed database with its parasitics and
+# constraints read: freeze the clock trees, memories and blocks, plan and
+# place the clusters in the fill's space, route their tie nets, time the
+# revision on its own extracted wires, fill, and save it
+proc spare_stage {} {
+  eco_freeze
+  set base [eco_snapshot]
+  set targets [spare_plan $::env(SPARE_REACH) $::env(SPARE_STEP_SHARE) $::env(SPARE_DENSE_FACTOR)]
+
+  global_route -start_incremental
+  spare_place $targets $::env(SPARE_VT)
+  spare_route_ties
+  spare_check_reach $::env(SPARE_REACH)
+  spare_report_area
+  eco_report_changes $base
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/spare.spef
+  write_spef $spef
+  eco_read_parasitics $spef
+  eco_report_timing "Spare revision on extracted wires"
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  eco_thaw
+  write_db $::env(SPARE_DATABASE)
+  write_sdc [file rootname $::env(SPARE_DATABASE)].sdc
 }

@@ -203,21 +203,36 @@ foreach change $changes {
 }
 puts "Reconnected [llength $changes] registers through spare gates, [dict size $touched] nets changed"
 
-# Route the changed nets alone
+# Route the changed nets alone, with every other routed net held as fixed
+# so that no other wire moves
 eco_unroute [dict values $touched]
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED"} {
+    $net setWireType FIXED
+    lappend held $net
+  }
+}
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/metal_route_drc.rpt -verbose 0
+foreach net $held {
+  $net setWireType ROUTED
+}
 set unrouted 0
 foreach net [dict values $touched] {
   if {[$net getWire] eq "NULL"} {
     incr unrouted
   }
 }
-if {$unrouted > 0} {
-  utl::error FLW 405 "$unrouted changed nets have no wire."
-}
+set report [open $::env(REPORTS_DIR)/metal_route_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
 puts "Changed nets: [lsort [dict keys $touched]]"
+puts "Routed [dict size $touched] changed nets with [llength $held] others held, $unrouted without a wire, $violations violations"
+if {$unrouted > 0 || $violations > 0} {
+  utl::error FLW 405 "$unrouted changed nets have no wire and $violations violations are left."
+}
 
 # Time the revision on its own extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -1,8 +1,16 @@
-A new test, reset_defaults, checks the reset configuration on the first CUs after core_rst_n.
+A new test, reset_defaults, checks the reset configuration on the first CUs after core_rst_n; +then=reset_defaults runs it after another test.
 
 --- a/tb/axinite_tb.sv
 +++ b/tb/axinite_tb.sv
-@@ -1402,6 +1402,147 @@
+@@ -66,6 +66,7 @@
+ 
+   // Run settings
+   string test_name;
++  string then_name;
+   int seed;
+   real core_period;
+   real ref_start;
+@@ -1402,6 +1403,147 @@
      wait_idle(8000);
    endtask
  
@@ -150,7 +158,7 @@ A new test, reset_defaults, checks the reset configuration on the first CUs afte
    // Stop hypotheses late before the winner. After three CUs with a winner left to chance,
    // each lane gets a winner in rounds of both parities from 2 on, after the hypothesis
    // before it in the lane stops on subblock 13, 14 or 15, with the winner's patches at each
-@@ -1947,6 +2088,7 @@
+@@ -1947,9 +2089,20 @@
        "backpressure": run_backpressure();
        "displacement": run_displacement();
        "edges": run_edges();
@@ -158,3 +166,16 @@ A new test, reset_defaults, checks the reset configuration on the first CUs afte
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
  
++    // Run the reset configuration's test after another in the same run,
++    // since the bench has no room for a run of its own
++    if ($value$plusargs("then=%s", then_name)) begin
++      $display("then test %s", then_name);
++      if (then_name == "reset_defaults")
++        run_reset_defaults();
++      else
++        report_error($sformatf("unknown test %s", then_name));
++    end
++
+     // Check that nothing more comes out
+     wait_idle(20000);
+     result_force_high = 1;
