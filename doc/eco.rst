@@ -374,3 +374,174 @@ the grade's constraints. If the new
 base asks for more hold buffers than the 3% allows, lower the hold margin of
 that level first, since each ps of margin costs far more buffers than a ps of
 slack at sign-off.
+
+Spare cells
+-----------
+
+The 1,188 MHz grade's spare revision places clusters of spare cells on each
+level's routed power revision, so that a late logic fix can be made in metal
+alone. ``eco/lane_spare.tcl`` and ``eco/top_spare.tcl`` run the procedures
+of ``eco/spare_steps.tcl`` on the power revision's final database. They take
+the fill out, place each cluster's cells at the free sites nearest the
+cluster's place with one free site on each side, route the clusters' tie
+nets alone and put the fill back. While the tie nets are routed, every
+other routed net is held as fixed, so that no wire of the power revision
+moves. Where a spare pin has no way in past those wires, or a tie wire is
+left with a violation, the spare cell moves to the next free site and its
+tie net is routed again, until no violation is left. No other cell moves,
+and the clock trees, memories, lanes and pins stay as the power revision
+has them.
+
+Each cluster holds ten RVT cells, 0.90 um2 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``TIELOx1``
+     - 1
+     - drives the tie net that holds every input of the cluster at 0
+   * - ``INVx2``
+     - 2
+     - an inversion; the select inverter of a multiplexer; a 1 from the tie net
+   * - ``BUFx2``
+     - 1
+     - a buffer or a delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - two-input gates, and with an inverter AND and OR
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - a term added to or masked from a data input, such as a new reset value
+   * - ``AO22x1``
+     - 1
+     - a 2:1 multiplexer with ``inv_0`` on its select, since the kit has no
+       multiplexer cell
+   * - ``XOR2x1``
+     - 1
+     - an inversion under control, or a comparison bit
+
+The cells are RVT, since they draw leakage for the life of the part and a fix
+on a critical path would take a register's slack first. No cluster holds a
+flip-flop. A spare flop would have to join a clock tree that the revision
+keeps frozen, and take a place in a scan chain whose order the test program
+fixes; a fix that needs new state takes a new base revision. The clusters
+need no clock, reset or scan connection.
+
+A fix adds a spare gate to a path and a detour of wire to its cluster and
+back. At the slow corner an ``AO21x1`` RVT gate takes about 6.4 ps for each
+fF of load (its Liberty table between 5.8 and 11.5 fF at 20 ps input slew),
+and the flow's signal wire has 0.173 fF/um, so each um of detour costs about
+1.1 ps at the spare gate's output and as much at the driver of its input.
+The reach, the largest distance in x plus y from a register to its nearest
+cluster, is set to 13.5 um, which keeps the detour within 30 ps. With the
+gate's own 45 ps, a fix costs a path about 75 ps. The power revision's
+median register endpoint has 240 ps of setup slack at the slow corner in the
+lane and 368 ps in the top, so a fix on a typical path keeps more than
+100 ps. Paths at the 10th percentile (28 ps and 91 ps) need a fix on a
+nearby, less critical net instead.
+
+The clusters stand on a diamond lattice whose points lie 10.8 um apart in x
+plus y, 0.8 of the reach, which leaves room for a cluster's width and the
+search for free sites. A point gets a cluster when registers have it as
+their nearest, and the cluster goes to the register nearest the point, so
+that it lands in the logic and not on a memory. Where the standard-cell
+area around a point is more than the dense factor times the mean, its
+registers are split by x into as many groups as that multiple, up to three,
+and each group gets a cluster. A register still farther than the lattice
+step from every cluster gets a cluster of its own. The dense factor is 0.6
+at the lane and 3.0 at the top, which brings the spare area to about 2% of
+each level's standard-cell area: the lane's logic is compact and most of
+its points are dense, while the top's registers lie along the channels and
+need more points for the same reach.
+
+.. list-table:: Spare revision (``lane_spare`` and ``top_spare`` stages)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Spare area
+     - Mean / worst register distance
+   * - lane
+     - 96
+     - 960
+     - 86.8 um2, 2.16%
+     - 4.4 / 10.7 um
+   * - top
+     - 99
+     - 990
+     - 89.5 um2, 2.26%
+     - 5.3 / 11.1 um
+
+The stage stops if a register is beyond the reach, or a tie net is left
+without a wire or with a violation. ``make lane-spare`` and ``make top-spare`` build the
+revision under ``build/lane_spare/`` and ``build/top_spare/``, and ``make
+signoff-spare`` signs it off with ``signoff/axinite_lane_spare.toml`` and
+``signoff/axinite_top_spare.toml`` and runs the spare checks: hold buffers,
+SLVT share, data and clock slew, flat timing with 10 ps of setup kept, the
+lane's band drop and utilization, scan shift, the four-state check on the
+spare netlists and the equivalence proofs. The proofs take the netlists
+with the spare cells in them: a spare cell drives no register or port, so
+it falls out of every compared cone.
+
+Metal-only functional ECO
+-------------------------
+
+A logic fix on the spare revision keeps every cell, fill included, in its
+master, place and orientation, and every layer below M1 as it is; only the
+wiring changes. Follow these steps for a fix.
+
+#. Write the RTL change, the model change and the test change as patches in
+   ``eco/metal/``, each with a one-line description on its first line. The
+   frozen sources stay as they are. ``make`` applies all three to copies in
+   ``build/top_metal/source/``, and the test patch alone to a copy of the
+   frozen model and bench in ``build/top_metal/frozen_bench/``.
+#. Add the new test to the metal configuration's bench in
+   ``designs/axinite_top_metal.json``. The bench already has the twelve runs
+   that sign-off allows, so ``reset_defaults`` runs after ``starve`` in one
+   run (``+test=starve +then=reset_defaults``). The test must pass with the
+   frozen model on the spare revision's netlist and with the patched model
+   on the metal revision's netlist, and fail in the two other pairs.
+#. ``make build/top_metal/plan.tsv`` derives the logic difference.
+   ``eco/metal_difference.py`` compares the references that synthesis
+   writes of the frozen and the patched RTL. Every difference must be the
+   constant of a multiplexer that a reset selects, on a path of multiplexer
+   data inputs to a register, or the script stops. For each changed register
+   bit it writes the old and new reset value. It then evaluates every net of
+   the spare revision's netlist over the reset's inputs with random values
+   elsewhere, and lists the nets that carry the reset, active low or high,
+   whose cone reaches nothing but those inputs.
+#. ``make top-metal`` runs ``eco/top_metal.tcl`` on the spare revision. For
+   each changed register it takes the nearest free spare gate: an ``AO21``
+   for a new reset value of 1 (D or reset), an ``OA21`` for 0 (D and not
+   reset), with A1 and A2 on the register's old D net and B on the nearest
+   reset net of the needed polarity that has at least 60 ps of setup slack
+   (``METAL_RESET_MARGIN``). It moves the register's D pin to the gate's
+   output, takes the gate's inputs off the cluster's tie net, routes the
+   changed nets alone with every other net held as fixed, stops if a
+   violation is left, and prints the slack of each changed register and of
+   each net it touched, before and after. It stops if any instance was
+   added, removed, moved, resized or swapped.
+#. ``make signoff-metal`` signs the revision off with
+   ``signoff/axinite_top_metal.toml``, which reads the patched RTL, model and
+   bench and the patched synthesis, and runs the metal checks. Among them,
+   ``metal-check-metal-only`` compares the spare and metal revisions: every
+   instance's name, master, location and orientation, an XOR of every GDS
+   layer below M1 with no shapes left, and the changed nets.
+   ``metal-check-metal-only-fault`` shows the same check failing on the
+   power revision against the spare revision. ``metal-check-bench`` runs
+   the new test on both netlists with both benches, and
+   ``metal-equivalence`` proves the metal netlist equal to the patched RTL,
+   directly and in two steps through the patched synthesis, catches the
+   planted faults, and requires the proof against the frozen RTL's
+   synthesized netlist to end with a counterexample on the changed
+   registers.
+
+A change that is not a reset value, such as a new term in a next-state
+function, needs its own mapping in ``eco/top_metal.tcl``; the difference
+script stops on it rather than guess. Each spare gate is used once, and the
+script prints which clusters it took, so that a later fix starts from the
+clusters still free.

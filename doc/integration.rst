@@ -357,6 +357,85 @@ at each level and in flat timing.
      - ``build/views/top_power/``, ``build/views/lane_power/``
      - production stepping, with less leakage; same pins and timing targets
        as the ECO revision
+   * - spare revision
+     - ``build/views/top_spare/``, ``build/views/lane_spare/``
+     - the power revision with spare cells, for a later fix in metal alone;
+       same function, pins and timing targets
+   * - metal revision
+     - ``build/views/top_metal/``, with ``build/views/lane_spare/``
+     - the spare revision with the distance table {8, 16, 32, 64} after
+       ``core_rst_n``, made in metal alone; same pins and timing targets
+
+Spare cells
+-----------
+
+The spare revision adds clusters of spare cells to both levels of the power
+revision, in the fill's space, with every input tied low by the cluster's
+own ``TIELOx1`` and every output open. Nothing else changes: the views have
+the same pins and abstracts, and the timing views differ from the power
+revision's only by the tie nets' wiring. Each cluster holds ten RVT cells,
+named ``spare_N_ROLE``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+   * - ``tie_lo``
+     - ``TIELOx1``, the cluster's tie cell, on net ``spare_N_tie``
+   * - ``inv_0``, ``inv_1``
+     - ``INVx2``
+   * - ``buf``
+     - ``BUFx2``
+   * - ``nand``, ``nor``
+     - ``NAND2x1``, ``NOR2x1``
+   * - ``ao21``, ``oa21``
+     - ``AO21x1``, ``OA21x2``
+   * - ``ao22``
+     - ``AO22x1``, a 2:1 multiplexer with ``inv_0`` on the select
+   * - ``xor``
+     - ``XOR2x1``
+
+Every register of either level has a cluster within 13.5 um in x plus y,
+and the dense units have more of them. The lane has 96 clusters (2.16% of
+its standard-cell area) and the top 99 (2.26%). The maps below list each
+cluster's center and the unit whose registers lie nearest; *Hold and
+transition ECO*, section "Spare cells", explains how the number
+and spacing were chosen.
+
+To make a fix, you take a gate of the nearest cluster, move its inputs from
+the tie net to the nets of the fix, connect its output to the pin that
+takes the new function, and route the changed nets. Every instance keeps
+its place, so only the wiring layers change. The section "Metal-only
+functional ECO" of the same notes gives the procedure and its checks.
+
+.. image:: images/spare_lane.png
+   :width: 600
+   :alt: The lane's spare cells in red on its cells and memories, more of them in the filters and the SATD unit
+
+.. image:: images/spare_top.png
+   :width: 600
+   :alt: The top's spare cells in red along the spine and in the front end at the west edge
+
+The pictures and the tables below are written by ``make doc-spare-map``
+from the spare revisions' DEFs and GDS; the red squares mark the top's own
+spare cells, and each lane holds its own clusters as in the lane's picture.
+
+.. include:: spare_map_lane.rst
+
+.. include:: spare_map_top.rst
+
+Metal revision
+--------------
+
+The metal revision of the top changes the configuration that
+``core_rst_n`` leaves: the distance table becomes {8, 16, 32, 64} (1/2, 1,
+2 and 4 samples) in place of {4, 8, 16, 32}. Lambda, the enables and every
+configuration that a packet writes are unchanged, and so are the lanes,
+which keep their spare revision. The *Axinite-ME interface* states the
+frozen RTL's table; with the metal revision, read {8, 16, 32, 64} there.
+The change takes eight spare gates of five clusters near
+``u_candidate_intake``, and only wiring differs from the spare revision.
 
 1,250 MHz speed grade
 ---------------------
