@@ -431,6 +431,36 @@ and area the standard-cell area with taps, memories excluded.
      - 0
      - as those
      - 4bc5ca8, clean clone
+   * - ``lane_spare_1``
+     - lane
+     - 1,188 MHz spare revision, sign-off, SIGNOFF PASS
+     - +17.9 (flat +14.6)
+     - 0
+     - +8.8
+     -
+     - 0
+     - 4,110.2
+     - 2b6f38a
+   * - ``top_spare_1``
+     - top
+     - 1,188 MHz spare revision, sign-off, SIGNOFF PASS
+     - +17.7 (flat +5.6)
+     - 0
+     - +7.5
+     -
+     - 0
+     - 4,049.0
+     - 2b6f38a
+   * - ``top_metal_1``
+     - top
+     - 1,188 MHz metal revision, sign-off, SIGNOFF PASS
+     - +17.7 (flat +10.6)
+     - 0
+     - +7.5
+     -
+     - 0
+     - 4,049.0
+     - 2b6f38a
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -453,7 +483,9 @@ with ``eco_summary_1.rst``. At 1,250 MHz: ``grade1250_1.rst``
 ``eco1250_signoff_1_report.txt`` and ``eco_summary_1250_1.rst``),
 ``release_3.rst``, ``mutants_top_2.rst``, ``release_4.rst`` and
 ``power_1.rst`` (``lane_power_1`` and ``top_power_1``, with
-``power_signoff_1_report.txt``) and ``release_5.rst``.
+``power_signoff_1_report.txt``), ``release_5.rst`` and ``metal_1.rst``
+(``lane_spare_1``, ``top_spare_1`` and ``top_metal_1``, with
+``metal_signoff_1_report.txt``).
 ``lane_synth_1`` is the RTL's first synthesis, with its own constraints and
 no scan: 13,024 cells against the planned 26,000, which the specification
 corrects. ``signoff.csv`` holds the figures that sign-off's record check

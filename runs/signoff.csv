@@ -71,6 +71,20 @@ axinite_lane_power,setup_slack_ns,0.01818
 axinite_lane_power,synth_cells,20632
 axinite_lane_power,timed_endpoints,18204
 axinite_lane_power,wire_length_um,199035
+axinite_lane_spare,bench_cost_return_cycles,28
+axinite_lane_spare,bench_cu_cycles,1536
+axinite_lane_spare,cell_area_um2,4110.23
+axinite_lane_spare,core_area_um2,18581.9
+axinite_lane_spare,die_area_um2,18895.7
+axinite_lane_spare,excepted_endpoints,0
+axinite_lane_spare,exceptions,4
+axinite_lane_spare,hold_slack_ns,0.008833
+axinite_lane_spare,period_ns,0.84175
+axinite_lane_spare,power_mw,42.1667
+axinite_lane_spare,setup_slack_ns,0.01794
+axinite_lane_spare,synth_cells,20632
+axinite_lane_spare,timed_endpoints,18204
+axinite_lane_spare,wire_length_um,199607
 axinite_top,bench_cost_return_cycles,28
 axinite_top,bench_cu_cycles,1536
 axinite_top,cell_area_um2,3918.81
@@ -133,6 +147,21 @@ axinite_top_eco,setup_slack_ns,0.055571
 axinite_top_eco,synth_cells,17145
 axinite_top_eco,timed_endpoints,27030
 axinite_top_eco,wire_length_um,314112
+axinite_top_metal,bench_cost_return_cycles,28
+axinite_top_metal,bench_cu_cycles,1536
+axinite_top_metal,cell_area_um2,4048.97
+axinite_top_metal,core_area_um2,99653.3
+axinite_top_metal,die_area_um2,100386
+axinite_top_metal,excepted_endpoints,2002
+axinite_top_metal,exceptions,10
+axinite_top_metal,hold_slack_ns,0.007458
+axinite_top_metal,max_delays_ns,10.8417
+axinite_top_metal,period_ns,0.84175
+axinite_top_metal,power_mw,200.766
+axinite_top_metal,setup_slack_ns,0.017651
+axinite_top_metal,synth_cells,17142
+axinite_top_metal,timed_endpoints,27030
+axinite_top_metal,wire_length_um,314783
 axinite_top_power,bench_cost_return_cycles,28
 axinite_top_power,bench_cu_cycles,1536
 axinite_top_power,cell_area_um2,3959.48
@@ -148,3 +177,18 @@ axinite_top_power,setup_slack_ns,0.018014
 axinite_top_power,synth_cells,17145
 axinite_top_power,timed_endpoints,27030
 axinite_top_power,wire_length_um,314112
+axinite_top_spare,bench_cost_return_cycles,28
+axinite_top_spare,bench_cu_cycles,1536
+axinite_top_spare,cell_area_um2,4048.97
+axinite_top_spare,core_area_um2,99653.3
+axinite_top_spare,die_area_um2,100386
+axinite_top_spare,excepted_endpoints,2002
+axinite_top_spare,exceptions,10
+axinite_top_spare,hold_slack_ns,0.007458
+axinite_top_spare,max_delays_ns,10.8417
+axinite_top_spare,period_ns,0.84175
+axinite_top_spare,power_mw,200.766
+axinite_top_spare,setup_slack_ns,0.017652
+axinite_top_spare,synth_cells,17145
+axinite_top_spare,timed_endpoints,27030
+axinite_top_spare,wire_length_um,314629
