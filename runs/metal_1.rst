@@ -262,7 +262,11 @@ extracted capacitance of 157 of the lane's clock leaf nets (by up to
 0.12 fF) and 162 of the top's (up to 0.08 fF). A second try kept the spare
 cells 0.25 um off every clock wire up to M4 and the tie wires on M2 and M3:
 167 of the lane's clock nets still changed, by up to 0.24 fF, so it was not
-taken further. The target stays open.
+taken further. A third try kept the same distance and routed the tie wires
+on M1 and M2 alone, below the clock wires' layers, and left 3,546 router
+violations on the lane. The target stays open at +5.6 ps; what limits it is
+the reference register's choice, which any change of the clock nets'
+capacitance can move.
 The metal revision moves the reference again and has +10.6 ps.
 
 Other results: hold buffers 4.34% (lane) and 3.78% (top) of the cell area;
