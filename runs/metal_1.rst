@@ -264,7 +264,11 @@ cells 0.25 um off every clock wire up to M4 and the tie wires on M2 and M3:
 167 of the lane's clock nets still changed, by up to 0.24 fF, so it was not
 taken further. A third try kept the same distance and routed the tie wires
 on M1 and M2 alone, below the clock wires' layers, and left 3,546 router
-violations on the lane. The target stays open at +5.6 ps; what limits it is
+violations on the lane. A fourth try kept the tie wires on M2 and M3 out
+of the space over and beside the clock wires of M3 and above by routing
+obstructions during detailed routing; the tie wires that the global routes
+led there left violations at 189 spare cells in one round, and the stage
+stopped at its limit of moved cells. The target stays open at +5.6 ps; what limits it is
 the reference register's choice, which any change of the clock nets'
 capacitance can move.
 The metal revision moves the reference again and has +10.6 ps.
