@@ -754,16 +754,19 @@ $(eval $(call flat_timing_level,top,TOP))
 signoff: signoff-lane signoff-top checks equivalence check-rules
 
 # The release signs off both grades side by side, each in its own make,
-# each with its base and ECO revisions
+# each with its base and ECO revisions. Each make keeps going past a failed
+# target, so that one run shows every failure and runs every check that
+# does not depend on it; the release still ends with an error if any
+# target fails.
 SIGNOFF_FLAGS =
 SIGNOFF_THREADS = 6
 RELEASE_GRADES = $(addprefix release-,$(GRADES))
 .PHONY: $(RELEASE_GRADES)
 release:
-	$(MAKE) --no-print-directory -j $(words $(GRADES)) $(RELEASE_GRADES)
+	$(MAKE) --no-print-directory --keep-going -j $(words $(GRADES)) $(RELEASE_GRADES)
 
 $(RELEASE_GRADES): release-%:
-	$(MAKE) --no-print-directory -j 1 signoff SIGNOFF_FLAGS=--release GRADE=$*
+	$(MAKE) --no-print-directory --keep-going -j 1 signoff SIGNOFF_FLAGS=--release GRADE=$*
 
 signoff-lane: lane-gds lane-views lane-clock-slew
 	signoff run $(LANE_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/axinite_lane$(GRADE_SUFFIX)
