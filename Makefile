@@ -1165,7 +1165,12 @@ ECO_CHECK_FILES = CHECKS=$(ECO_CHECKS) \
 .PHONY: eco-checks eco-check-changes eco-check-hold-buffers eco-check-slvt eco-check-data-slew eco-check-clock-slew \
   eco-check-flat-timing eco-equivalence
 eco-checks:
-	$(call check_levels,eco-check,changes hold-buffers slvt data-slew clock-slew flat-timing)
+	$(call check_levels,eco-check,changes hold-buffers slvt data-slew clock-slew flat-timing equivalence)
+
+# The proofs run as the last part, so that they run whatever a check
+# before them gave
+.PHONY: eco-check-equivalence
+eco-check-equivalence:
 	$(MAKE) --no-print-directory eco-equivalence
 
 # Instances added or moved against the base, at most 3% of each level's
@@ -1582,7 +1587,12 @@ POWER_CHECK_FILES = CHECKS=$(POWER_CHECKS) $(POWER_CHECK_VT) \
 .PHONY: power-checks power-check-changes power-check-hold-buffers power-check-slvt power-check-data-slew \
   power-check-clock-slew power-check-flat-timing power-check-band-drop power-equivalence
 power-checks:
-	$(call check_levels,power-check,changes hold-buffers slvt data-slew clock-slew flat-timing band-drop)
+	$(call check_levels,power-check,changes hold-buffers slvt data-slew clock-slew flat-timing band-drop equivalence)
+
+# The proofs run as the last part, so that they run whatever a check
+# before them gave
+.PHONY: power-check-equivalence
+power-check-equivalence:
 	$(MAKE) --no-print-directory power-equivalence
 
 # Every change a swap in place to a higher threshold, and no wire moved
@@ -1868,7 +1878,12 @@ SPARE_CHECK_FILES = CHECKS=$(SPARE_CHECKS) $(POWER_CHECK_VT) \
   spare-check-flat-timing spare-check-band-drop spare-check-scan-shift spare-check-four-state \
   spare-check-utilization spare-equivalence
 spare-checks:
-	$(call check_levels,spare-check,hold-buffers slvt data-slew clock-slew flat-timing band-drop scan-shift four-state utilization)
+	$(call check_levels,spare-check,hold-buffers slvt data-slew clock-slew flat-timing band-drop scan-shift four-state utilization equivalence)
+
+# The proofs run as the last part, so that they run whatever a check
+# before them gave
+.PHONY: spare-check-equivalence
+spare-check-equivalence:
 	$(MAKE) --no-print-directory spare-equivalence
 
 spare-check-hold-buffers:
@@ -2094,7 +2109,12 @@ METAL_CHECK_FILES = CHECKS=$(METAL_CHECKS) $(POWER_CHECK_VT) \
   metal-check-utilization metal-check-bench metal-equivalence
 metal-checks:
 	$(call check_levels,metal-check,metal-only metal-only-fault hold-buffers slvt data-slew clock-slew flat-timing \
-	  scan-shift four-state utilization bench)
+	  scan-shift four-state utilization bench equivalence)
+
+# The proofs run as the last part, so that they run whatever a check
+# before them gave
+.PHONY: metal-check-equivalence
+metal-check-equivalence:
 	$(MAKE) --no-print-directory metal-equivalence
 
 # Same instances and the same layers below M1 as the spare revision
