@@ -461,6 +461,16 @@ and area the standard-cell area with taps, memories excluded.
      - 0
      - 4,049.0
      - 2b6f38a
+   * - ``release_6``
+     - both, both grades
+     - release 1.5, SIGNOFF PASS x13; spare flat setup at the top missed
+     - as ``release_5``, ``lane_spare_1``, ``top_spare_1`` and ``top_metal_1``
+     - 0
+     - as those
+     -
+     - 0
+     - as those
+     - 4f96acf, clean clone
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -485,7 +495,7 @@ with ``eco_summary_1.rst``. At 1,250 MHz: ``grade1250_1.rst``
 ``power_1.rst`` (``lane_power_1`` and ``top_power_1``, with
 ``power_signoff_1_report.txt``), ``release_5.rst`` and ``metal_1.rst``
 (``lane_spare_1``, ``top_spare_1`` and ``top_metal_1``, with
-``metal_signoff_1_report.txt``).
+``metal_signoff_1_report.txt``) and ``release_6.rst``.
 ``lane_synth_1`` is the RTL's first synthesis, with its own constraints and
 no scan: 13,024 cells against the planned 26,000, which the specification
 corrects. ``signoff.csv`` holds the figures that sign-off's record check
