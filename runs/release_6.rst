@@ -95,7 +95,11 @@ spare proofs were therefore run after the release in the same clone, with
 the same environment and commit, by ``make spare-equivalence``: every proof ended with
 exit 0 (the lane's spare revision directly, the top's directly and in two
 steps), and every planted fault ended in a counterexample (4 in the top's
-direct proof and 7 in its second step), in 126 s.
+direct proof and 7 in its second step), in 126 s. ``make spare-checks``
+at commit 6ccd3d9, on the same layouts in the working build, then ran the
+same parts: the flat timing failed as above, the proofs ran after it and
+ended with exit 0 and the planted faults caught, and the make ended with
+an error.
 
 Own checks and equivalence
 --------------------------
@@ -133,4 +137,5 @@ CI
 --
 
 ``.ci/run`` passed from a fresh clone with an empty HOME, run beside the
-release run, on commit 4f96acf itself (3 of 3, 756 s).
+release run, on commit 4f96acf itself (3 of 3, 756 s), and again on
+commit 6ccd3d9 (3 of 3, 742 s).
