@@ -98,8 +98,17 @@ corner. Every
 path between the two clocks is bounded by one ``core_clk`` period and has no
 hold check, as the *Axinite-ME specification* explains under "Clocks".
 Keep those constraints rather than declaring the clocks as groups, which
-would drop the bound. The two clocks may come from any sources, with any
-phase.
+would drop the bound.
+
+In functional operation the unit is specified in this clock range: neither
+clock runs above its rated frequency (``core_clk`` 1,188 MHz, or 1,250 MHz
+in the faster grade, and ``ref_clk`` 800 MHz), and the ``core_clk`` period
+is at most 0.9 times the ``ref_clk`` period. Both rated pairs lie inside it,
+at 0.67 and 0.64. Within the range the two clocks may come from any sources,
+with any phase. The reset minimums and bounds of the *Axinite-ME interface*,
+section "Resets", hold only there, as the *Axinite-ME specification*
+derives under "Resets". ``ref_clk`` may stop and restart while neither reset
+is applied; both clocks run while a reset is applied.
 
 Resets
 ------
@@ -123,9 +132,11 @@ from its port and has no hold check.
      - 5 ns
 
 Either reset may be applied alone. Its effect on each stream is given in
-the *Axinite-ME interface*, section "Resets". A shorter ``core_rst_n`` may
-let the reference buffer's read side take the acknowledge of an earlier
-clear, as the *Axinite-ME specification* explains under "Resets".
+the *Axinite-ME interface*, section "Resets", which also sets the spacing
+between the end of either reset and the next ``ref_rst_n``. A shorter
+``core_rst_n`` may let the reference buffer's read side take the
+acknowledge of an earlier clear, as the *Axinite-ME specification* explains
+under "Resets".
 
 Port budgets
 ------------

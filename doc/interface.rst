@@ -262,8 +262,8 @@ bits 10(3r+k)+9:10(3r+k).
 A word with ``first`` = 1 always starts a new window at word 0, and a partial
 window that it interrupts is dropped. A word with ``first`` = 0 that is not
 part of a window being loaded is dropped. After either reset, the unit drops
-words until a word with ``first`` = 1. A window is complete when its word 191
-has been taken.
+words until a word with ``first`` = 1. A window is complete once its word 191
+has left the crossing buffer.
 
 The unit holds two windows. ``reference_ready`` is low while both window
 buffers are taken and the eight-word crossing buffer is full.
@@ -512,9 +512,17 @@ A subblock takes 6 cycles of ``core_clk``, and four hypotheses run at once, so
 a CU with two candidates issues 16 rounds of 96 cycles (1,536 cycles) and one
 with one candidate 8 rounds (768 cycles). Skipped hypotheses take the same
 time. CUs whose inputs are present in time start back to back: the first
-subblock of a CU is issued 6 cycles after the last one of the CU before. The
-interval between the results of consecutive two-candidate CUs in steady state is
-1,536 cycles, against the requirement of at most 2,400.
+subblock of a CU is issued 6 cycles after the last one of the CU before. When
+no CU is running (a result that waits at the port does not count), a CU whose
+window is complete issues its first subblock vector 24 cycles after the edge
+that accepts the last of its candidate packets and original rows. Otherwise
+the first subblock vector is issued at most 5 cycles after the later of these
+two times. These times assume that the CU's window is complete and a result
+entry is free (see CU start) when its last candidate packet or original row
+is accepted. A no-window CU takes the time of one round.
+
+The interval between the results of consecutive two-candidate CUs in steady
+state is 1,536 cycles, against the requirement of at most 2,400.
 
 The cost of each hypothesis reaches the cost select unit 28 cycles after its
 last subblock vector is issued, against the requirement of at most 30. The
@@ -522,10 +530,6 @@ first edge at which ``result_valid`` is sampled high for a CU comes 32 cycles
 after the edge that issues the CU's last subblock vector, when no earlier
 result is waiting, and otherwise at the edge after the earlier result
 transfers.
-
-When the unit is idle, a CU whose window is complete issues its first subblock
-vector 24 cycles after the edge that accepts the last of its candidate packets
-and original rows. A no-window CU takes the time of one round.
 
 The first CU after a reset also waits for its window. A window takes at least
 192 ``ref_clk`` cycles to arrive (240 ns, 286 ``core_clk`` cycles) and at most
@@ -538,7 +542,11 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released
-synchronously inside the unit.
+synchronously inside the unit. The minimum lengths, the spacing and the
+bounds in this section hold in the clock range in which the unit is
+specified: neither clock runs above its rated frequency (``core_clk``
+1,188 MHz, or 1,250 MHz in the faster grade, and ``ref_clk`` 800 MHz), and the
+``core_clk`` period is at most 0.9 times the ``ref_clk`` period.
 
 .. list-table::
    :header-rows: 1
@@ -557,6 +565,14 @@ synchronously inside the unit.
        partial window. Queued CUs, their candidates and originals, complete
        windows, configuration and results are kept.
 
+Let at least 8 ``ref_clk`` cycles pass between the end of either reset and
+the next fall of ``ref_rst_n``. A ``ref_rst_n`` that falls sooner can lose the
+first reference words that the unit takes after it.
+
+``ref_rst_n`` keeps every window whose word 191 was accepted at least
+4 ``core_clk`` cycles before it falls, and may drop a later one, which the
+source sends again.
+
 While ``core_rst_n`` is low, ``candidate_ready``, ``original_ready`` and
 ``result_valid`` are low, falling in the cycle that the reset asserts.
 ``reference_ready`` falls at once with ``ref_rst_n``, and within three
@@ -567,7 +583,9 @@ cycles after the later of the two resets ends.
 
 ``candidate_ready`` and ``original_ready`` rise at most 4 ``core_clk`` cycles
 after ``core_rst_n`` rises. A beat offered in the first cycle after the reset
-ends is accepted once ready rises.
+ends is accepted once ready rises. While ``core_rst_n`` is low, a source may
+keep or withdraw the beat it presents; a beat still offered when ready rises
+is the first after the reset.
 
 A CU whose partial window was dropped by ``ref_rst_n`` gets the window that
 the source sends next. If the source resumes with a later CU's window, the CU

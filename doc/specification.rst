@@ -497,12 +497,12 @@ Configuration versions
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The intake holds four configuration versions in a ring. A configuration packet
-writes the next slot and makes it current. A candidate 0 takes the current
-slot's index, which the whole CU then uses. A slot may be overwritten only
-when no CU whose result has not transferred uses it; otherwise the packet
-waits. The hypothesis sequencer uses the CU's distances and enables, and cost
-select uses its lambda, so costs of a CU that finish while the next CU runs are
-priced correctly.
+overwrites the current slot when no CU uses it and otherwise writes the next
+slot and makes it current; it waits only while CUs whose results have not
+transferred use all four slots. A candidate 0 takes the current slot's index,
+which the whole CU then uses. The hypothesis sequencer uses the CU's distances
+and enables, and cost select uses its lambda, so costs of a CU that finish
+while the next CU runs are priced correctly.
 
 Validity
 ~~~~~~~~
@@ -618,8 +618,8 @@ from the write side after ``core_rst_n`` rose. With both clocks at their
 worst phase, it belongs to the new clear if the reset lasts longer than
 1 ``core_clk`` and 2 ``ref_clk`` cycles (3.34 ns). The minimum of 4 cycles
 of each clock (5 ns) is more than a ``ref_clk`` cycle longer, which covers a
-``sync_cell`` that resolves one edge late. It is long enough at any clock
-rates, because 4 cycles of the slower clock are always at least 1
+``sync_cell`` that resolves one edge late. It is long enough throughout the
+clock range given below, where 4 cycles of each clock are at least 1
 ``core_clk`` and 3 ``ref_clk`` cycles. A ``core_rst_n`` shorter than the
 minimum may let the read side take an old acknowledge.
 
@@ -634,7 +634,93 @@ together, for exactly the 5 ns minimum from power-up. Its first
 ``core_clk`` edge, so that the request reaches the write side as late, and
 the read side looks at the acknowledge as early, as the count allows.
 
+The write side does not wait for the handshake when it reopens. It raises
+``reference_ready`` on its own release, so the request that a ``ref_rst_n``
+alone raises through the ``core_clk`` domain must reach it first. Words
+taken before the request arrives are cleared with the write pointer and
+lost. The edges are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Edge
+     - Event
+   * - second ``core_clk`` edge after ``ref_rst_n`` falls
+     - the read side's ``sync_cell`` shows the reset
+   * - third ``core_clk`` edge after the fall
+     - the request rises
+   * - second ``ref_clk`` edge after that
+     - the write side holds the request
+   * - second ``ref_clk`` edge after ``ref_rst_n`` rises
+     - the write side's ``reset_sync`` releases
+   * - third ``ref_clk`` edge after the rise
+     - the write side can raise ``reference_ready`` and take a word at the
+       next edge
+
+The request is in time if the third ``core_clk`` edge after the fall comes
+before the second ``ref_clk`` edge after the rise, which holds when the
+reset lasts 3 ``core_clk`` cycles less 1 ``ref_clk`` cycle. A late request
+``sync_cell`` moves the bound to 3 ``core_clk`` cycles, and a late
+``sync_cell`` on the way into the ``core_clk`` domain to 4 ``core_clk``
+cycles less 1 ``ref_clk`` cycle. The minimum of 4 ``ref_clk`` cycles covers
+both while the ``core_clk`` period is below 1.25 times the ``ref_clk``
+period.
+
+The count starts from a read side at rest. A ``ref_rst_n`` that falls before
+the drop of an earlier clear's request has reached the write side finds the
+read side releasing that clear. The read side then raises the request again
+only once the old acknowledge has fallen, and the write side, which sees a
+gap in the request, can reopen in between. Counted as above, the request
+can rise up to 2 ``ref_clk`` and 2 ``core_clk`` cycles later than from rest,
+which the minimum does not cover at either rated clock pair. The interface
+therefore asks for 8 ``ref_clk`` cycles between the end of either reset and
+the next ``ref_rst_n``, in which the drop reaches the write side:
+
+* after ``ref_rst_n``, 2 ``ref_clk`` edges in its ``reset_sync``, 2
+  ``core_clk`` edges in the ``sync_cell``, 1 edge of the request register and
+  2 ``ref_clk`` edges in the request's ``sync_cell``, at most 4 ``ref_clk``
+  and 3 ``core_clk`` cycles, which is 7.7 ``ref_clk`` cycles with one late
+  ``sync_cell`` at the bound of the clock range
+* after ``core_rst_n``, 2 ``core_clk`` edges in its ``reset_sync``, 1 edge of
+  the request register and 2 ``ref_clk`` edges, at most 5.7 ``ref_clk``
+  cycles with one late ``sync_cell``
+
+A later ``ref_rst_n`` finds the request either low or waiting for an
+acknowledge whose fall is on its way, so the request rises at most 3
+``core_clk`` cycles after the reset falls, 4 with a late ``sync_cell``, as
+from rest. ``reference_ready`` rises once the drop has reached the write
+side and the write side has left its own reset, at most 7.7 ``ref_clk``
+cycles after the later reset ends with one late ``sync_cell``, within the
+interface's 12.
+
 The lane resynchronizes the top's core reset with its own ``reset_sync``.
+
+Clock range
+~~~~~~~~~~~
+
+The unit is specified in functional operation for ``core_clk`` periods of at
+most 0.9 times the ``ref_clk`` period, with neither clock above its rated
+frequency. The rated pairs lie inside, at 0.67 (841.75 ps against
+1,250 ps) and 0.64 (800 ps against 1,250 ps).
+
+The counts from rest above would allow up to 1.25 times. The tighter bound
+keeps the read side of the reference buffer faster than the port. A first word
+that waits for a free window buffer can leave the eight-word crossing buffer
+full behind it. At a period ratio r the read side then gains 1 / r - 1 words a
+``ref_clk`` cycle, so the backlog is gone 8 r / (1 - r) words later, 72 at
+0.9, long before word 191 of the same window. Word 191 therefore leaves the
+crossing buffer at most 3 ``core_clk`` edges after the edge that accepts it at
+the port, 4 with a late ``sync_cell``, and a window whose word 191 was
+accepted 4 ``core_clk`` cycles before ``ref_rst_n`` falls is complete before
+the reset reaches the loader two ``core_clk`` edges after the fall. The read
+side's lead also keeps the crossing buffer from filling unless both window
+buffers are taken.
+
+Further out, the counts above fail as well. A ``ref_rst_n`` of its minimum
+from rest can lose words once the ``core_clk`` period exceeds 5/3 of the
+``ref_clk`` period, and ``reference_ready`` can return later than 12
+``ref_clk`` cycles after a reset once it exceeds 8/3.
 
 Scan
 ----
