@@ -510,9 +510,11 @@ define check_log
   status=$$?; grep -v -E '^(read |generated-by|\[INFO|\[WARNING|wrote |  [^ ]+$$)' $(1); exit $$status
 endef
 
-# Run each level's part of a check, and fail if any part failed
+# Run each level's part of a check, and fail if any part failed, naming
+# the parts that failed
 define check_levels
-	@failed=0; for part in $(2); do $(MAKE) --no-print-directory $(1)-$$part || failed=1; done; exit $$failed
+	@failed=; for part in $(2); do $(MAKE) --no-print-directory $(1)-$$part || failed="$$failed $$part"; done; \
+	if [ -n "$$failed" ]; then echo "$(1) failed in:$$failed"; exit 1; fi
 endef
 
 .PHONY: checks check-scan-shift check-four-state check-slvt check-utilization check-clock-tree check-hold-buffers \
@@ -1714,9 +1716,20 @@ SPARE_DENSE_FACTOR_top = 3.0
 SPARE_VT = R
 SPARE_PADDING = 1
 SPARE_MOVES = 200
+# The top's flat setup, with the lanes' spare netlists and wires, is kept
+# at SPARE_FLAT_MARGIN ps by swapping cells on its worst paths to their
+# lower-threshold twins, in at most SPARE_FLAT_ROUNDS rounds, each timed
+# flat again. The margin is the power revision's flat margin, 3 ps over the
+# 10 ps floor of the spare checks, for the metal revision, which moves the
+# budgets' reference register again. Hold keeps the power revision's floor.
+SPARE_FLAT_MARGIN = $(POWER_FLAT_MARGIN)
+SPARE_FLAT_ROUNDS = 3
+SPARE_HOLD_FLOOR = $(POWER_HOLD_FLOOR)
 spare_aims = SPARE_REACH=$(SPARE_REACH) SPARE_STEP_SHARE=$(SPARE_STEP_SHARE) SPARE_DENSE_FACTOR=$(SPARE_DENSE_FACTOR_$(1)) \
   SPARE_VT=$(SPARE_VT) SPARE_PADDING=$(SPARE_PADDING) SPARE_MOVES=$(SPARE_MOVES)
-SPARE_SCRIPTS = eco/eco_steps.tcl eco/power_steps.tcl eco/spare_steps.tcl
+spare_flat_aims = SPARE_FLAT_MARGIN=$(SPARE_FLAT_MARGIN) SPARE_FLAT_FLOOR=$(SPARE_SETUP_FLOOR) SPARE_FLAT_ROUNDS=$(SPARE_FLAT_ROUNDS) \
+  SPARE_HOLD_FLOOR=$(SPARE_HOLD_FLOOR)
+SPARE_SCRIPTS = eco/eco_steps.tcl eco/power_steps.tcl eco/spare_steps.tcl eco/flat_slack.tcl
 
 # ---------------------------------------------------------------------------
 # Lane spare revision
@@ -1796,24 +1809,29 @@ TOP_SPARE_FINAL = $(TOP_SPARE)/final.odb $(TOP_SPARE)/final.def $(TOP_SPARE)/fin
 TOP_SPARE_INPUTS = $(TOP_POWER)/final.odb $(TOP_POWER)/final.spef $(TOP_SDC) $(TOP_ECO_SDC) $(TOP_COMMON_SETTINGS) \
   $(LANE_SPARE_LEF) $(LANE_SPARE_LIBERTY_VIEWS) $(LANE_SPARE)/final.gds $(TOP_SETTINGS)/route.mk \
   $(TOP_SETTINGS)/tree_constraints.tcl $(TOP_SETTINGS)/route_prepare.tcl $(TOP_SETTINGS)/final_prepare.tcl \
-  tools/route_layers_top.tcl eco/top_spare.tcl $(SPARE_SCRIPTS) $(TOP_SETTINGS)/gds_merge.py $(LANE_SETTINGS)/gds_pins.py
+  tools/route_layers_top.tcl eco/top_spare.tcl $(SPARE_SCRIPTS) $(TOP_SETTINGS)/gds_merge.py $(LANE_SETTINGS)/gds_pins.py \
+  $(LANE_SPARE)/final.v $(LANE_SPARE)/final.spef $(TOP_ECO_SDC:.sdc=_func.sdc)
 
 top-spare: $(TOP_SPARE_FINAL) $(TOP_SPARE)/final_crossing.log
 
-$(eval $(call input_sum,$(TOP_SPARE)/sums/spare.sum,$(TOP_SPARE_INPUTS),$(call spare_aims,top) $(POWER_VT)))
+$(eval $(call input_sum,$(TOP_SPARE)/sums/spare.sum,$(TOP_SPARE_INPUTS),$(call spare_aims,top) $(spare_flat_aims) $(POWER_VT)))
 
 # Clusters and tie nets on the power revision, then the final report's
 # extraction, and the GDS with the lane's spare layout read into its lane
 # cells
 $(TOP_SPARE_FINAL) &: $(TOP_SPARE)/sums/spare.sum | $(TOP_POWER)/final.odb $(LANE_SPARE_LEF)
 	@echo "Placing the top's spare cells"
-	rm -rf $(TOP_SPARE_FLOW_HOME)
+	rm -rf $(TOP_SPARE_FLOW_HOME) $(TOP_SPARE)/flat_slack
 	mkdir -p $(TOP_SPARE_RESULTS)
-	$(TOP_SPARE_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_spare.tcl RUN_LOG_NAME_STEM=spare $(call spare_aims,top) \
+	$(TOP_SPARE_FLOW) RUN_SCRIPT=$(CURDIR)/eco/top_spare.tcl RUN_LOG_NAME_STEM=spare $(call spare_aims,top) $(spare_flat_aims) \
 	  SPARE_BASE_DATABASE=$(CURDIR)/$(TOP_POWER)/final.odb SPARE_BASE_SPEF=$(CURDIR)/$(TOP_POWER)/final.spef \
+	  SPARE_FLAT_SDC=$(CURDIR)/$(TOP_ECO_SDC:.sdc=_func.sdc) SPARE_FLAT_LEF="$(call check_lef,$(POWER_VT))" \
+	  SPARE_FLAT_LIBERTY="$(POWER_FLAT_LIBERTY)" SPARE_FLAT_RC=$(CHECK_RC) \
+	  SPARE_FLAT_BLOCK_MASTER=axinite_lane SPARE_FLAT_BLOCK_NETLIST=$(CURDIR)/$(LANE_SPARE)/final.v SPARE_FLAT_BLOCK_SPEF=$(CURDIR)/$(LANE_SPARE)/final.spef \
+	  SPARE_FLAT_FOLDER=$(CURDIR)/$(TOP_SPARE)/flat_slack SPARE_TIMER=$(OPENROAD_EXE) \
 	  SPARE_DATABASE=$(CURDIR)/$(TOP_SPARE_RESULTS)/5_route.odb run > $(TOP_SPARE)/spare.log 2>&1
 	$(call finish_top_revision,TOP_SPARE_FLOW,$(TOP_SPARE_RESULTS),$(TOP_SPARE),$(LANE_SPARE))
-	grep -E '^(==|slow:|fast:|Froze|Register|Spare|Placed|Round|Routed|Against)' $(TOP_SPARE)/spare.log
+	grep -E '^(==|slow:|fast:|Froze|Register|Spare|Placed|Round|Routed|Against|Flat|Swapped|No cell|No path|After)' $(TOP_SPARE)/spare.log
 
 $(TOP_SPARE)/final_crossing.log: $(TOP_SPARE)/final.def $(TOP_SETTINGS)/check_crossing.py
 	python3 $(TOP_SETTINGS)/check_crossing.py --def $< --lane-lef $(LANE_SPARE_LEF) --layer M6 > $@.new 2>&1 || { cat $@.new >&2; exit 1; }

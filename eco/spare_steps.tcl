@@ -611,7 +611,8 @@ proc spare_route_ties {} {
 # The spare stage on a routed database with its parasitics and
 # constraints read: freeze the clock trees, memories and blocks, plan and
 # place the clusters in the fill's space, route their tie nets, time the
-# revision on its own extracted wires, fill, and save it
+# revision on its own extracted wires, keep the flat setup margin where the
+# level has blocks, fill, and save it
 proc spare_stage {} {
   eco_freeze
   set base [eco_snapshot]
@@ -634,7 +635,254 @@ proc spare_stage {} {
   global_connect
   check_placement -verbose
 
+  # A level with blocks keeps its flat setup margin by threshold swaps,
+  # timed on wires extracted with the fill in, as the final report extracts
+  # them, since the fill and decap cells change the clock nets' extracted
+  # capacitance enough to move the budgets' reference register
+  if {[info exists ::env(SPARE_FLAT_SDC)] && $::env(SPARE_FLAT_SDC) ne ""} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/spare_filled.spef
+    write_spef $spef
+    eco_read_parasitics $spef
+    spare_recover_flat_setup $spef
+    eco_report_changes $base
+    eco_report_timing "Spare revision after the swaps for flat setup"
+  }
+
   eco_thaw
   write_db $::env(SPARE_DATABASE)
   write_sdc [file rootname $::env(SPARE_DATABASE)].sdc
+}
+
+# ---------------------------------------------------------------------------
+# Flat setup on the spare revision
+# ---------------------------------------------------------------------------
+
+# The flat timing check times the top with every lane's netlist and wires
+# and counts the result ports' budgets from the register nearest the mean
+# clock arrival, which may lie in a lane. The spare cells and tie wires
+# change the clock nets' capacitance by a small fraction of a femtofarad,
+# and that is enough to move this register and with it the clock
+# pessimism removed on the ports' paths. This session sees the lanes only
+# through their timing views and cannot time that; a second session of
+# the timer, run from here, times the session's netlist and extracted
+# wires flat, as the check does.
+
+# Flat setup slack of every pin of the level in the functional mode at the
+# slow corner, written to files named by the label. Returns the top's table
+# and prints the flat worst slack of both levels.
+proc spare_flat_slack {spef label} {
+  set folder $::env(SPARE_FLAT_FOLDER)
+  file mkdir $folder
+  set netlist [file join $folder $label.v]
+  write_verilog $netlist -remove_cells [find_physical_only_masters]
+  set blocks {}
+  set block_spef {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SPARE_FLAT_BLOCK_MASTER)} {
+      lappend blocks [$inst getName]
+      lappend block_spef [$inst getName] $::env(SPARE_FLAT_BLOCK_SPEF)
+    }
+  }
+  if {[llength $blocks] == 0} {
+    utl::error FLW 410 "Fault: the level has no instance of $::env(SPARE_FLAT_BLOCK_MASTER) to time flat."
+  }
+  set ::env(FLAT_TOP) [[ord::get_db_block] getName]
+  set ::env(FLAT_LEF) $::env(SPARE_FLAT_LEF)
+  set ::env(FLAT_LIBERTY) $::env(SPARE_FLAT_LIBERTY)
+  set ::env(FLAT_NETLISTS) [list $netlist {*}$::env(SPARE_FLAT_BLOCK_NETLIST)]
+  set ::env(FLAT_SPEF) $spef
+  set ::env(FLAT_BLOCK_SPEF) $block_spef
+  set ::env(FLAT_SDC) $::env(SPARE_FLAT_SDC)
+  set ::env(FLAT_RC) $::env(SPARE_FLAT_RC)
+  set ::env(FLAT_LANE_PATTERN) "([join [lsort $blocks] |])"
+  set ::env(FLAT_OUTPUT_LANE) [file join $folder ${label}_block.tsv]
+  set ::env(FLAT_OUTPUT_TOP) [file join $folder ${label}_top.tsv]
+  set log [file join $folder $label.log]
+  set script [file join [file dirname [info script]] flat_slack.tcl]
+  if {[catch {exec $::env(SPARE_TIMER) -exit -no_splash -threads $::env(NUM_CORES) $script > $log 2>@1} message]} {
+    utl::error FLW 411 "Fault: flat timing ($label) failed: $message; see $log."
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {![regexp {Flat setup WNS (-?[0-9.]+) ps} $text -> wns]} {
+    utl::error FLW 412 "Fault: no flat setup line in $log."
+  }
+  set top [power_read_table $::env(FLAT_OUTPUT_TOP)]
+  set block [power_read_table $::env(FLAT_OUTPUT_LANE)]
+  set top_worst [tcl::mathfunc::min {*}[dict values $top]]
+  set block_worst [tcl::mathfunc::min {*}[dict values $block]]
+  puts [format "Flat setup (%s): WNS %.1f ps, worst pin of the level %.1f ps, of the blocks %.1f ps" \
+    $label $wns $top_worst $block_worst]
+  return $top
+}
+
+# Names of the level's cells that the timer sees: neither fill, taps nor
+# blocks
+proc spare_timed_cells {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# The same cell at the next lower threshold voltage (RVT to LVT, LVT to
+# SLVT), if it has a timing view and the power revision would take this
+# cell as its twin, with the same outline and pin shapes, so that it takes
+# the cell's place with no wire moving; else an empty string
+proc spare_faster_twin {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $master_name -> stem flavour]} {
+    return ""
+  }
+  set name $stem[dict get {R L L SL} $flavour]
+  if {[[ord::get_db] findMaster $name] eq "NULL" || [llength [get_lib_cells -quiet */$name]] == 0} {
+    return ""
+  }
+  if {[power_twin $name] ne $master_name} {
+    return ""
+  }
+  return $name
+}
+
+# The cell on a path whose stage takes longest and that may take a faster
+# twin: not held by the freeze, not fill, not a spare cell. Returns the
+# cell's name, or an empty string if the path has none.
+proc spare_slowest_stage {path} {
+  set best ""
+  set best_delay -1e9
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst ne "" && $previous ne "" && [get_property $pin direction] eq "output"} {
+      set name [get_full_name $inst]
+      set odb_inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+      if {$odb_inst ne "NULL" && ![$odb_inst isDoNotTouch] && ![[$odb_inst getMaster] isFiller]
+          && ![string match spare_* [$odb_inst getName]]
+          && [spare_faster_twin [[$odb_inst getMaster] getName]] ne ""} {
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $best_delay} {
+          set best $name
+          set best_delay $delay
+        }
+      }
+    }
+    set previous $arrival
+  }
+  return $best
+}
+
+# Where a pin of the level has less flat setup slack than SPARE_FLAT_MARGIN,
+# the longest stage on its worst path that can takes its faster twin, and
+# so on until the pin keeps the margin. A pin's flat slack is taken to rise
+# by as much as its slack in this session, since a swap changes the data
+# path alone, which both time alike; flat timing is then run again, after
+# each of at most SPARE_FLAT_ROUNDS rounds of swaps. A pin may stay under
+# the margin where its path has no cell left to swap, but none under
+# SPARE_FLAT_FLOOR. No cell moves and no wire changes, so the extracted
+# wires stay valid. Hold must keep its floor at every corner, and no slew
+# may pass its limit.
+proc spare_recover_flat_setup {spef} {
+  set ::power_twins {}
+  set margin $::env(SPARE_FLAT_MARGIN)
+  set controls [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $controls
+  set hold_floor [expr {min([worst_slack -min], $::env(SPARE_HOLD_FLOOR))}]
+  with_output_to_variable slew_before {report_check_types -max_slew -violators}
+  set swapped {}
+  set round_swaps 0
+  for {set round 1} {1} {incr round} {
+    set flat [spare_flat_slack $spef flat_$round]
+    if {$round == 1} {
+      set session_pins {}
+      foreach pin [get_pins -quiet -of_objects [get_cells [spare_timed_cells]]] {
+        dict set session_pins [string map {\\ {}} [get_full_name $pin]] $pin
+      }
+    }
+    set offsets {}
+    dict for {name slack} $flat {
+      if {$slack < $margin} {
+        if {![dict exists $session_pins $name]} {
+          utl::error FLW 413 "Fault: flat timing names $name, which this session does not have."
+        }
+        # Pins of the clock trees and their registers, which the freeze
+        # holds, lie on the same paths as the data pins after them
+        set pin [dict get $session_pins $name]
+        set odb_inst [[ord::get_db_block] findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+        if {$odb_inst eq "NULL" || [$odb_inst isDoNotTouch]} {
+          continue
+        }
+        dict set offsets $name [list $pin [expr {$slack - [get_property $pin slack_max]}]]
+      }
+    }
+    puts [format "Flat round %d: %d pins of the level under %.1f ps" $round [dict size $offsets] $margin]
+    if {[dict size $offsets] == 0 || $round > $::env(SPARE_FLAT_ROUNDS) || ($round > 1 && $round_swaps == 0)} {
+      break
+    }
+    set round_swaps 0
+    set stuck {}
+    for {set step 1} {$step <= 10000} {incr step} {
+      set worst ""
+      set worst_slack 1e9
+      dict for {name entry} $offsets {
+        lassign $entry pin offset
+        set estimate [expr {[get_property $pin slack_max] + $offset}]
+        if {$estimate < $worst_slack && ![dict exists $stuck $name]} {
+          set worst $name
+          set worst_slack $estimate
+        }
+      }
+      if {$worst eq "" || $worst_slack >= $margin} {
+        break
+      }
+      if {[catch {power_worst_path [lindex [dict get $offsets $worst] 0]} path]} {
+        puts [format "No path through %s (estimate %.1f ps)" $worst $worst_slack]
+        dict set stuck $worst 1
+        continue
+      }
+      set name [spare_slowest_stage $path]
+      if {$name eq ""} {
+        puts [format "No cell left to speed up on the worst path to %s (estimate %.1f ps)" $worst $worst_slack]
+        dict set stuck $worst 1
+        continue
+      }
+      set master [get_name [get_lib_cells -of_objects [get_cells $name]]]
+      set twin [spare_faster_twin $master]
+      replace_cell $name $twin
+      incr round_swaps
+      if {![dict exists $swapped $name]} {
+        dict set swapped $name $master
+      }
+      puts [format "Swapped %s from %s to %s for %s at %.1f ps" $name $master $twin $worst $worst_slack]
+    }
+  }
+  set hold [worst_slack -min]
+  with_output_to_variable slew_after {report_check_types -max_slew -violators}
+  unset_case_analysis $controls
+  puts [format "Swapped %d cells to a lower threshold for flat setup; hold WNS %.1f ps (floor %.1f)" \
+    [dict size $swapped] $hold $hold_floor]
+  if {$hold < $hold_floor} {
+    utl::error FLW 414 [format "Fault: hold fell to %.1f ps, under its floor of %.1f ps." $hold $hold_floor]
+  }
+  if {[regexp -all VIOLATED $slew_after] > [regexp -all VIOLATED $slew_before]} {
+    utl::error FLW 415 "Fault: the swaps put a slew over its limit."
+  }
+  set floor $::env(SPARE_FLAT_FLOOR)
+  set under 0
+  dict for {name slack} $flat {
+    if {$slack < $floor} {
+      incr under
+    }
+  }
+  puts [format "After %d flat timings: %d pins of the level under the margin of %.1f ps, %d under the floor of %.1f ps" \
+    $round [dict size $offsets] $margin $under $floor]
+  if {$under > 0} {
+    utl::error FLW 416 [format "Fault: %d pins stay under the flat floor of %.1f ps." $under $floor]
+  }
 }
