@@ -1704,7 +1704,9 @@ endif
 # The spare revision of the 1,188 MHz grade places clusters of spare cells
 # on each level's routed power revision, in the fill's space, and routes
 # their tie nets alone, so that a later logic fix can be made in metal. No
-# other cell moves and no other net is laid on purpose. The reach is the
+# other cell moves and no other net is laid on purpose; at the top, cells
+# on paths under the flat setup margin take their lower-threshold twins in
+# place (SPARE_FLAT_MARGIN, below). The reach is the
 # distance in x plus y from any register to a cluster that a fix can
 # afford at the slow corner; where the logic around a lattice point is
 # denser than the factor times the mean, the point gets two clusters.

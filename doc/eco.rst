@@ -392,6 +392,29 @@ tie net is routed again, until no violation is left. No other cell moves,
 and the clock trees, memories, lanes and pins stay as the power revision
 has them.
 
+At the top the stage then keeps the flat setup margin. The flat timing
+check counts the result ports' budgets from the register nearest the mean
+clock arrival, which may lie in a lane, and the spare cells, tie wires and
+fill change the clock nets' extracted capacitance by a fraction of a
+femtofarad, which is enough to move that register and with it the clock
+pessimism removed on the ports' paths. The top's own timing sees the lanes
+only through their timing views and cannot show this. After the fill, the
+stage extracts the wires as the final report does, writes its netlist, and
+times it flat with the lanes' spare netlists and wires in a second session
+of the timer (``eco/flat_slack.tcl``, which the power revision also uses).
+Where a pin has less than 13 ps, the power revision's flat margin, the
+longest stage on its worst path that the freeze leaves free takes its
+lower-threshold twin in place (RVT to LVT, LVT to SLVT), with the outline
+and pin shapes that the power revision's twin check compares. Flat timing
+runs again after each round of swaps, at most three rounds. The stage stops
+if a pin stays under the spare checks' 10 ps floor, if hold falls under the
+power revision's 8 ps floor, or if a slew passes its limit. In the current
+layout 20 cells on the result data paths have a faster twin (16 RVT to LVT,
+4 LVT to SLVT: eight ``AO32x2``, eight ``BUFx2``, two ``BUFx3``, a ``BUFx4``
+and an ``AOI22x1``). Before the swaps the stage's first flat timing gives
+the result ports +5.6 ps, and after them +13.9 ps, as the flat timing check
+also reads them.
+
 Each cluster holds ten RVT cells, 0.90 um2 in all:
 
 .. list-table::

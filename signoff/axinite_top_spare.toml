@@ -7,13 +7,14 @@ def = "build/top_spare/final.def"
 gds = "build/top_spare/final.gds"
 
 # The spare revision on the routed power revision: clusters of spare cells
-# in the fill's space and their tie nets, with the clock trees, the
-# memories, the lanes, the pins and the outline as the power revision has
-# them and no cell moving
+# in the fill's space and their tie nets, and cells on the result ports'
+# paths swapped to their lower-threshold twins in place for the flat setup
+# margin, with the clock trees, the memories, the lanes, the pins and the
+# outline as the power revision has them and no cell moving
 [frozen]
 start = "build/top_power/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the spare revision adds spare cells and their tie nets in the fill's space of the routed power revision, with every other cell, the clock trees, the memories, the lanes and the pins frozen"
+reason = "the spare revision adds spare cells and their tie nets in the fill's space of the routed power revision and swaps cells on the result ports' paths to their lower-threshold twins in place, with no cell moving and the clock trees, the memories, the lanes and the pins frozen"
 
 # Budgets of the ports that the specification's limits leave to the
 # implementation. The stream budgets of the locked limits hold in shift mode
