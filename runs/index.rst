@@ -471,6 +471,26 @@ and area the standard-cell area with taps, memories excluded.
      - 0
      - as those
      - 4f96acf, clean clone
+   * - ``top_spare_2``
+     - top
+     - 1,188 MHz spare revision with threshold swaps for flat setup, sign-off, SIGNOFF PASS
+     - +17.7 (flat +13.9)
+     - 0
+     - +7.5
+     -
+     - 0
+     - 4,049.0
+     - 3437793
+   * - ``top_metal_2``
+     - top
+     - 1,188 MHz metal revision on ``top_spare_2``, sign-off, SIGNOFF PASS
+     - +17.7 (flat +13.4)
+     - 0
+     - +7.5
+     -
+     - 0
+     - 4,049.0
+     - 3437793
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -495,7 +515,8 @@ with ``eco_summary_1.rst``. At 1,250 MHz: ``grade1250_1.rst``
 ``power_1.rst`` (``lane_power_1`` and ``top_power_1``, with
 ``power_signoff_1_report.txt``), ``release_5.rst`` and ``metal_1.rst``
 (``lane_spare_1``, ``top_spare_1`` and ``top_metal_1``, with
-``metal_signoff_1_report.txt``) and ``release_6.rst``.
+``metal_signoff_1_report.txt``), ``release_6.rst`` and ``spare_2.rst``
+(``top_spare_2`` and ``top_metal_2``).
 ``lane_synth_1`` is the RTL's first synthesis, with its own constraints and
 no scan: 13,024 cells against the planned 26,000, which the specification
 corrects. ``signoff.csv`` holds the figures that sign-off's record check

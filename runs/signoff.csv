@@ -157,7 +157,7 @@ axinite_top_metal,exceptions,10
 axinite_top_metal,hold_slack_ns,0.007458
 axinite_top_metal,max_delays_ns,10.8417
 axinite_top_metal,period_ns,0.84175
-axinite_top_metal,power_mw,200.766
+axinite_top_metal,power_mw,200.767
 axinite_top_metal,setup_slack_ns,0.017651
 axinite_top_metal,synth_cells,17142
 axinite_top_metal,timed_endpoints,27030
