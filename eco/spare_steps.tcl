@@ -718,13 +718,13 @@ proc spare_flat_slack {spef label} {
   return $top
 }
 
-# Names of the level's cells that the timer sees: neither fill, taps nor
-# blocks
+# Names of the level's cells that the timer sees, memories and blocks
+# included: neither fill nor taps
 proc spare_timed_cells {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
+    if {![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
       lappend names [$inst getName]
     }
   }
