@@ -143,5 +143,14 @@ to swap, and the floor's every pin of the level, the clock trees' included,
 which lie on the same paths. The stage was then run again with the
 committed settings, and its final DEF was identical to the one signed off.
 
-Its hold and slew stops were not seen to fail: no run brought the hold or a
-slew to them.
+A probe with ``SPARE_FLAT_MARGIN=60`` and one round found that the stage
+stopped on an SRAM pin under the margin (``FLW-0413``: its pin list left
+the memories out); commit bf64250 puts them in, and the freeze then skips
+their pins as it skips the clock trees'. The probe then ran to the end: 616
+swaps, flat setup +14.6 ps (a lane's internal path, which the top cannot
+swap), 316 pins left under 60 ps with no free cell on their paths, hold
+still +8.0 ps. With the committed settings the rebuilt spare and metal
+revisions' final DEFs are identical to those signed off here.
+
+The hold and slew stops were not seen to fail: no run, the probe included,
+brought the hold or a slew to them.
