@@ -382,9 +382,13 @@ Spare cells
 
 The spare revision adds clusters of spare cells to both levels of the power
 revision, in the fill's space, with every input tied low by the cluster's
-own ``TIELOx1`` and every output open. Nothing else changes: the views have
-the same pins and abstracts, and the timing views differ from the power
-revision's only by the tie nets' wiring. Each cluster holds ten RVT cells,
+own ``TIELOx1`` and every output open. The views have the same pins and
+abstracts as the power revision's. At the lane the timing views differ
+from the power revision's only by the tie nets' wiring. At the top, 20
+cells on the result data paths also take their lower-threshold twins in
+place, so that the result ports keep 13 ps of setup in flat timing with
+the lanes; the top's timing views give those outputs slightly earlier
+arrivals than the power revision's. Each cluster holds ten RVT cells,
 named ``spare_N_ROLE``:
 
 .. list-table::
