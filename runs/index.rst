@@ -491,6 +491,16 @@ and area the standard-cell area with taps, memories excluded.
      - 0
      - 4,049.0
      - 3437793
+   * - ``release_7``
+     - both, both grades
+     - release 1.6, SIGNOFF PASS x13, nothing open
+     - as ``release_6``, ``top_spare_2`` and ``top_metal_2``
+     - 0
+     - as those
+     -
+     - 0
+     - as those
+     - 3437793, clean clone
 
 Records: ``lane_place_1.rst`` (``lane_place_1`` and ``lane_place_2``),
 ``lane_place_3.rst``, ``lane_route_1.rst``, ``lane_route_2.rst``,
@@ -515,8 +525,8 @@ with ``eco_summary_1.rst``. At 1,250 MHz: ``grade1250_1.rst``
 ``power_1.rst`` (``lane_power_1`` and ``top_power_1``, with
 ``power_signoff_1_report.txt``), ``release_5.rst`` and ``metal_1.rst``
 (``lane_spare_1``, ``top_spare_1`` and ``top_metal_1``, with
-``metal_signoff_1_report.txt``), ``release_6.rst`` and ``spare_2.rst``
-(``top_spare_2`` and ``top_metal_2``).
+``metal_signoff_1_report.txt``), ``release_6.rst``, ``spare_2.rst``
+(``top_spare_2`` and ``top_metal_2``) and ``release_7.rst``.
 ``lane_synth_1`` is the RTL's first synthesis, with its own constraints and
 no scan: 13,024 cells against the planned 26,000, which the specification
 corrects. ``signoff.csv`` holds the figures that sign-off's record check
